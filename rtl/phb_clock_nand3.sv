@@ -1,0 +1,16 @@
+// Clock-path NAND3, kept as a named kit cell
+module phb_clock_nand3 (
+  input  logic a,
+  input  logic b,
+  input  logic c,
+  output logic y
+);
+
+  sky130_fd_sc_hd__nand3_4 u_nand (
+    .A(a),
+    .B(b),
+    .C(c),
+    .Y(y)
+  );
+
+endmodule
