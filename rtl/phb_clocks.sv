@@ -37,7 +37,8 @@ module phb_clocks (
   output logic ring_rst_sync_n,
   output logic mux_fast_active,
   output logic mux_slow_active,
-  output logic core_work
+  output logic core_work,
+  output logic host_active_sync
 );
 
   logic hb_link_arst_n;
@@ -48,7 +49,6 @@ module phb_clocks (
   logic core_link_rst_q;
   logic ring_rst_q;
   logic mux_sel_slow;
-  logic host_active_sync;
   logic sched_enable;
 
   // hb_ck branch

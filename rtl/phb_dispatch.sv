@@ -27,6 +27,7 @@ module phb_dispatch
   output logic [7:0]             wr_be,
   output logic [63:0]            wr_data,
   input  logic                   wr_ready,
+  input  logic                   host_active,
   output logic                   dispatch_busy
 );
 
@@ -65,7 +66,9 @@ module phb_dispatch
 
   // A read streams until told to stop. While the link is in reset the dispatcher stops it too,
   // so that a stream abandoned by a host-side reset cannot fill the new read-return FIFO.
-  assign rd_stop = rd_busy && (command_valid || !link_up);
+  // A read that was the host's last transaction stops once the host goes idle, or the stream
+  // would hold every core branch open.
+  assign rd_stop = rd_busy && (command_valid || !link_up || !host_active);
 
   // write data head
   assign data_valid = !wdata_empty;

@@ -91,7 +91,7 @@ module phb_pb_data
       bank_cs_n[b] = !bank_enable[b];
       bank_we_n[b] = !write_valid[b];
       if (write_valid[b]) begin
-        bank_address[b] = {fill_index, write_word[b][3:1]};
+        bank_address[b] = {fill_index, 3'(write_word[b] >> 1)};
       end else begin
         bank_address[b] = {read_index, read_word[3:1]};
       end

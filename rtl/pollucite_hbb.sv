@@ -83,6 +83,7 @@ module pollucite_hbb
   // front end
   logic hb_gate_enable;
   logic host_active;
+  logic host_active_sync;
   logic write_overflow;
 
   // crossing FIFOs
@@ -220,7 +221,8 @@ module pollucite_hbb
     .ring_rst_sync_n(ring_rst_sync_n),
     .mux_fast_active(mux_fast_active),
     .mux_slow_active(mux_slow_active),
-    .core_work(core_work)
+    .core_work(core_work),
+    .host_active_sync(host_active_sync)
   );
 
   // hb_ck domain
@@ -336,6 +338,7 @@ module pollucite_hbb
     .wr_be(wr_be),
     .wr_data(wr_data),
     .wr_ready(wr_ready),
+    .host_active(host_active_sync),
     .dispatch_busy(dispatch_busy)
   );
 

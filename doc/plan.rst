@@ -1,0 +1,521 @@
+Pollucite-HBB specification
+===========================
+
+Pollucite-HBB is the HyperBus-to-DDR translating buffer of an automotive memory expander. A HyperBus host sees a pseudo-static memory with a fixed initial latency of 14 HyperBus clocks. Behind the HyperBus front end, reads are served from a prefetch buffer of 64 lines of 128 bytes and writes are gathered in a write-combining buffer of 32 lines. An eight-bank scheduler fills whole lines from a x16 DDR3 SDRAM and drains dirty 16-byte sectors back to it through a DFI 3.1 interface at 1:2. The block is implemented flat as one level, ``pollucite_hbb``, in sky130hd with seven sky130 SRAM macros.
+
+The host side follows the HyperBus transaction described in "HyperRAM: Using a HyperBus Memory Interface Chip", section "HyperRAM Memory": three command-address words, a latency count, then data words with RWDS acting as a byte mask on writes and as a strobe on reads. A pad block outside our boundary turns the double-data-rate bus into 16-bit single-rate words on hb_ck, so the block sees one host word per clock. What the host sees at the ports is specified in the interface document.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Unit
+     - Clock
+     - Instance
+     - Contents
+   * - HyperBus front end
+     - hb_ck
+     - ``u_fe``
+     - command-address decode, latency counter, ID0, ID1, CR0 and CR1, read strobe, write word packing with RWDS masks
+   * - Crossing FIFOs
+     - hb_ck and core
+     - ``u_cmd_fifo``, ``u_wdat_fifo``, ``u_rret_fifo``
+     - Gray-pointer FIFOs in flops: commands (4 entries), write data (16), read return (8)
+   * - Dispatcher
+     - core
+     - ``u_dispatch``
+     - pops commands in order, starts and stops reads, passes write entries and invalidations
+   * - Prefetch buffer
+     - core
+     - ``u_pb``
+     - 64 fully associative lines, tags and sector valid bits in flops, data in P0 to P3, fill engine with next-line prefetch
+   * - Write-combining buffer
+     - core
+     - ``u_wcb``
+     - 32 lines, tags and sector dirty bits in flops, data in W0 and W1, byte masks in M
+   * - Scheduler and DFI datapath
+     - core
+     - ``u_sched``, ``u_dfi``
+     - in-order request queue of 4, open-page policy over eight banks, refresh, power-down and self-refresh, DFI phases
+   * - DRAM control
+     - core, always on
+     - ``u_dram_ctl``
+     - refresh timer, power-down entry, rate-change sequencer, DFI initialization handshake, mux select
+   * - Configuration
+     - ring_ck and core
+     - ``u_ring``, ``u_cfg``
+     - eight-bit ring segment, configuration shadow in the core
+   * - Clocks and resets
+     - all
+     - ``u_clocks``
+     - clock muxes, root gates, reset synchronizers
+
+A 128-byte line is 16 core words of 64 bits. A line fill is eight back-to-back BL8 reads, so its data arrives in 16 core cycles, critical sector first. A read hit streams one core word per cycle into the read-return FIFO, and the front end sends it to the host as four 16-bit words, so a 128-byte burst takes 64 HyperBus clocks once it starts. The core can produce words more than three times as fast as the host takes them, so the read-return FIFO is normally full and the stream waits for room.
+
+Every macro read takes two core cycles. The macros' only timing views are typical, and a similar OpenRAM macro reads in 6 to 8 ns at 100 C, which is more than the half cycle left after the falling-edge output at 12 ns. A read is clocked in at one edge, the macro's own clock gate is held off at the next edge so that dout holds, and the data is captured at the one after. The read timing of the macros is an estimate for this reason. A testbench assertion checks that no macro clock edge falls between a read and its capture.
+
+The prefetch macros form two 64-bit banks interleaved by core word, so a fill can write one bank while a hit reads the other. A fill word that needs a bank in the hold cycle of a read waits one cycle in that bank's skid register. The skid register writes first, then the arriving fill word, then the read stream.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 32
+
+   * - Clock
+     - Source
+     - Fast mode
+     - Slow mode
+     - Shift mode
+   * - hb_ck
+     - host, through the pad block
+     - 10 ns
+     - 20 ns
+     - not defined
+   * - dfi_fast
+     - PHY PLL
+     - 12 ns
+     - 12 ns
+     - 12 ns, reaches only the mux's own flops
+   * - dfi_slow
+     - PHY PLL
+     - 24 ns
+     - 24 ns
+     - 24 ns, reaches only the mux's own flops
+   * - core
+     - generated at the mux output
+     - 12 ns from dfi_fast
+     - 24 ns from dfi_slow
+     - not defined
+   * - ring_ck
+     - register ring
+     - 50 ns
+     - 50 ns
+     - not defined
+   * - scan_ck
+     - test pin
+     - not defined
+     - not defined
+     - 40 ns
+
+hb_ck, core and ring_ck are asynchronous to each other and meet only in the crossing FIFOs and the synchronizers. dfi_fast and dfi_slow are exclusive behind the mux. Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Each mode has its own SDC.
+
+Core clock
+~~~~~~~~~~
+
+The core clock comes from one NAND-NAND stage, built from hand-instantiated kit cells behind the wrappers ``phb_clock_nand2`` and ``phb_clock_nand3``. Each PHY clock is gated by its own enable in a NAND2, scan_ck by scan_mode in a third NAND2, and a NAND3 combines the three. There is no separate test mux, because every cell in this chain costs about 0.5 to 0.7 ns of insertion delay at ss.
+
+Each PHY enable is a two-flop synchronizer on the falling edge of its own clock. The fast enable is set only while the slow one is clear, and the reverse, so the mux output stops in the low state before the new input is let through. scan_mode forces both PHY enables low. The four enable flops have their own reset synchronizers on the falling edges of dfi_fast and dfi_slow, released from dfi_rst_n, so the mux starts without the core clock. While the core is in reset the mux selects the rate held in the ring (fast while the ring itself is in reset), and after that the sequencer's rate register. The enable flops and these reset synchronizer flops are not scanned.
+
+Root gates and wake rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Integrated clock gates (sdlclkp, test enable on scan_en) sit directly below the mux, one for each gated branch. The always-on branch clocks the DRAM control, the configuration shadow, the mux control and the synchronizer of the host activity flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Branch
+     - Gate
+     - Enable
+   * - FIFO core sides, dispatcher
+     - ``u_fifo_gate``
+     - core_work
+   * - Prefetch buffer
+     - ``u_pb_gate``
+     - core_work
+   * - Write-combining buffer
+     - ``u_wcb_gate``
+     - core_work
+   * - Scheduler, DFI datapath
+     - ``u_sched_gate``
+     - core_work or sched_busy or maint_req
+   * - HyperBus front end
+     - ``u_hb_gate``
+     - hb_cs_n low, or the three-clock tail after it rises, or a pending write entry, or a link reset
+
+core_work is the OR of the synchronized host activity flag, dispatch_busy, pb_busy, wcb_busy and the core link reset. Every busy flag is a flop in its own unit and stays high for at least one cycle after the unit's last output change, so every output that a closed branch holds is at its quiet value.
+
+The host activity flag is an hb_ck flop on the free-running branch. It is set while hb_cs_n is sampled low and for 8 hb_ck cycles after it rises. Its synchronized copy opens the core branches before the command reaches the core, so the first transaction after a long idle sees no extra delay. The front end's own gate stays open for three hb_ck cycles after hb_cs_n rises, so that the front end can drop its output enables, push a partial write word with its end mark and discard leftover read data.
+
+The scheduler branch must run while the rest of the core sleeps. A refresh request, a power-down exit or a self-refresh step from the always-on DRAM control raises maint_req, which opens that branch by itself, so refreshes keep their interval while the host is idle. A rate change written into the ring is seen by the always-on configuration shadow, and the sequencer's maintenance requests open the scheduler branch in the same way, so a rate change can complete with the host idle.
+
+A read that the host abandons stops when the next command arrives or when the synchronized host activity flag falls, whichever comes first. Without the second condition a read after the last transaction keeps streaming until the read-return FIFO is full and then holds every core branch open, so the DRAM never enters power-down.
+
+Rate change
+~~~~~~~~~~~
+
+A rate change is requested through the ring (configuration bit rate_slow). The sequencer works through these steps, and the host may go on issuing transactions throughout:
+
+1. Drain every line that is dirty when the request arrives, and wait for the scheduler to go idle.
+2. Hold new scheduler requests and enter self-refresh (precharge all, REF with CKE low).
+3. Raise dfi_init_start with the new dfi_frequency and wait for dfi_init_complete to fall.
+4. Swap the mux and wait for its status to show the new input, then 16 core cycles.
+5. Lower dfi_init_start and wait for dfi_init_complete to rise.
+6. Leave self-refresh (tXS of 256 core cycles at the new rate), release the hold and report the new rate.
+
+This is the order of DFI 3.1: the frequency changes only while the DRAM is in self-refresh, and self-refresh ends only after the PHY has completed its initialization at the new frequency.
+
+Before a change to slow, the host must already run hb_ck at 50 MHz, and it may return to 100 MHz only after CR1 reports fast. A hit cannot make 14 clocks with hb_ck at 10 ns and the core at 24 ns. Reads that miss wait for the change to complete, with the strobe held. Writes go on into the write-combining buffer while it has a free line.
+
+The write allowance follows from the time during which nothing drains, which is from step 2 to the end of step 6. At the slow rate it is about 6.8 us plus the PHY's own initialization time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step (change to slow, the longer direction)
+     - Core cycles
+     - Time
+   * - Self-refresh entry at the old rate (precharge, REF, tCKE)
+     - about 8 at 12 ns
+     - 0.10 us
+   * - Mux swap, both enable synchronizers and the status synchronizer
+     - about 5 at 24 ns
+     - 0.12 us
+   * - Settle after the swap
+     - 16 at 24 ns
+     - 0.38 us
+   * - Self-refresh exit, tXS and the first command
+     - 258 at 24 ns
+     - 6.19 us
+   * - Fixed part
+     -
+     - 6.79 us
+   * - PHY initialization, dfi_init_start high to dfi_init_complete high
+     - set by the PHY
+     - 4.50 us at most
+   * - Window without drains
+     -
+     - 11.3 us
+
+The fastest way for the host to use up buffer lines is a one-word write to a new line. Such a transaction occupies 18 hb_ck clocks from its first command-address edge to the first edge of the next one (edges −2 to 14, the edge that samples chip select high, then the next start), which is 360 ns at 50 MHz. In 11.3 us the host can complete 31 such writes and start a 32nd, so the 32 lines of the write-combining buffer cover the window. The block therefore supports a PHY initialization of at most 4.5 us, and during one rate change the host may write to at most 32 lines that are not already dirty in the buffer. The command FIFO (four entries) and the write data FIFO (16 entries) are kept as margin, for example for lines written during the drain step that have not drained yet. A transaction that finds either FIFO full is dropped and sets the sticky write-overflow bit (CR1 bit 2 and ring status bit 6). The change to fast has a fixed part of about 3.6 us, so the same limits hold with more margin.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer on the ungated clock of its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 40
+
+   * - Internal reset
+     - Clock
+     - Source
+     - Resets
+   * - hb_rst_sync_n
+     - hb_ck (free)
+     - hb_rst_n
+     - ID and configuration registers, hb_ck always-on logic
+   * - hb_link_rst_n
+     - hb_ck (free)
+     - hb_rst_n and dfi_rst_n
+     - front end transaction state, hb sides of the three FIFOs
+   * - core_rst_n
+     - core
+     - dfi_rst_n
+     - every core unit
+   * - core_link_rst_n
+     - core
+     - dfi_rst_n and hb_rst_n
+     - core sides of the three FIFOs, the dispatcher
+   * - ring_rst_sync_n
+     - ring_ck
+     - ring_rst_n
+     - ring registers
+   * - mux resets
+     - falling edges of dfi_fast and dfi_slow
+     - dfi_rst_n
+     - the mux's four enable flops
+
+A reset on either side of the boundary therefore resets both sides of every FIFO through the link resets, and both assert asynchronously, so no clock is needed to empty the FIFOs. While one side is in reset the other side sees the FIFO as full (writer) or empty (reader). Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
+
+hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the link reset still empties the core side of each FIFO at once, and the core link reset itself opens the core branches until it is released. The host keeps hb_cs_n high for two edges after hb_rst_n rises, and the third edge may start a transaction.
+
+dfi_rst_n alone resets every core unit, the mux enable flops and both link resets. Both buffers lose their contents, and the DRAM contents are undefined afterwards. The mux restarts on the ring's rate, the core asks the ring domain for a fresh copy of the configuration, and the scheduler waits for dfi_init_complete before its first command. During the reset the front end still answers register transactions, returns no word for a memory read (strobe held) and discards memory writes.
+
+ring_rst_n alone resets the ring registers. The core keeps its shadow copy of the configuration, so the rate and the other settings do not change until the next ring update.
+
+Derived sizes and margins
+-------------------------
+
+Outline
+~~~~~~~
+
+The core is a 1.6:1 rectangle, long side east-west, at 46% utilization counting the standard cells after synthesis and the macros. The macros are six 512x32 macros of 683 by 417 um and one 256x32 macro of 480 by 398 um, 1.90 mm² together. With S the standard-cell area from the first synthesis, in mm²:
+
+.. math::
+
+   A_{core} = \frac{1.90 + S}{0.46}, \qquad
+   W = \sqrt{1.6\,A_{core}}, \qquad
+   H = \sqrt{A_{core} / 1.6}
+
+As an example, S = 0.45 mm² gives a core of about 2,860 by 1,790 um. The floorplan script computes the outline from the synthesized area with this formula. The north macro row needs 3 × 683 + 480 + 3 × 60 + 60 = 2,769 um of width, which fits any outline with S above about 0.30 mm². The channel between the rows is H − 834 um tall.
+
+Read-hit latency
+~~~~~~~~~~~~~~~~
+
+A hit must deliver its first word in cycle 14 after the last command-address word. The path crosses into the core and back, and the table gives the worst arrival of each step, with every crossing taken at its worst clock alignment and the 3 ns bound on the Gray pointers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Fast (hb 10 ns, core 12 ns)
+     - Slow (hb 20 ns, core 24 ns)
+   * - Last command-address word sampled (edge 0)
+     - 0 ns
+     - 0 ns
+   * - Command pushed at edge 1
+     - 10
+     - 20
+   * - Write pointer through two core synchronizer flops
+     - 37
+     - 71
+   * - Tag compare from the FIFO head, hit registered
+     - 49
+     - 95
+   * - Macro address registered
+     - 61
+     - 119
+   * - Data captured into the read-return FIFO on the second edge
+     - 85
+     - 167
+   * - Write pointer through two hb_ck synchronizer flops
+     - 108
+     - 210
+   * - First word in the front end's output register
+     - 118
+     - 230
+   * - One more core cycle behind a fill word in the bank
+     - 130
+     - 254
+   * - Required (edge 14)
+     - 140
+     - 280
+
+The capture register is the read-return FIFO entry itself and sits where the read bus leaves the macro rows, so the bus crossing has no stage of its own. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
+
+Port budgets
+~~~~~~~~~~~~
+
+The pad block and the PHY clock their own registers at our clock ports, so every budget counts from the clock edge at the port and the block's insertion delay is spent inside it. Budgets are taken at ss with the 5% late derate on the tree and its full insertion delay (3.5 ns core, 3.0 ns hb_ck).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Fast mode
+     - Slow mode
+   * - DFI output, clock-to-output and wire
+     - 12 − 5.5 − 0.36 − 1.05 × 3.5 = 2.47 ns
+     - 24 − 11.0 − 0.72 − 1.05 × 3.5 = 8.61 ns
+   * - DFI input, wire and setup
+     - 12 + 0.95 × 3.5 − 0.36 − 6.0 = 8.97 ns
+     - 24 + 0.95 × 3.5 − 0.72 − 12.0 = 14.61 ns
+   * - HyperBus output, clock-to-output and wire
+     - 10 − 4.5 − 0.30 − 1.05 × 3.0 = 2.05 ns
+     - 20 − 9.0 − 0.60 − 1.05 × 3.0 = 7.25 ns
+   * - HyperBus input, wire and setup
+     - 10 + 0.95 × 3.0 − 0.30 − 4.0 = 8.55 ns
+     - 20 + 0.95 × 3.0 − 0.60 − 8.0 = 14.25 ns
+
+The output budgets leave room only for a flop at the edge, so every DFI output register is placed at the east edge and every HyperBus output register at the west edge, with no logic after them. No minimum delay is given for any input, so each input needs hold delay about equal to its tree's insertion delay at the fast corner.
+
+Clock tree budgets
+~~~~~~~~~~~~~~~~~~
+
+The core tree must reach every sink through the mux and a root gate in 3.5 ns with 0.6 ns of skew, in both functional modes, and the hb_ck tree in 3.0 ns with 0.5 ns of skew. The split below is an estimate at ss, checked by the project's tree script on the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Segment
+     - Core tree
+     - hb_ck tree
+   * - Port buffer and trunk to the mux
+     - 0.7 ns (from the east edge)
+     - 0.5 ns (from the west edge)
+   * - NAND-NAND stage
+     - 1.2
+     - 1.2
+   * - Root gate
+     - 0.6
+     - 0.6
+   * - Branch buffers to the farthest sink
+     - 1.0
+     - 0.7
+   * - Insertion delay
+     - 3.5
+     - 3.0
+
+The mux and the root gates are placed at the centroid of the core sinks, and the core sides of the FIFOs sit beside the tags, so no core branch reaches further than the macro rows. Because both PHY clocks share every buffer below the mux, the flow builds the tree once, with the fast-mode SDC.
+
+Write bandwidth
+~~~~~~~~~~~~~~~
+
+The worst write load is one-word writes to separate lines, which cannot be stalled. The buffer keeps a dirty bit for each 16-byte sector and drains only dirty sectors, as masked BL8 writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Per one-word write to a new line
+     - Fast mode
+     - Slow mode
+   * - Arrival interval, 18 hb_ck clocks
+     - 180 ns
+     - 360 ns
+   * - Buffer macro time, entry (1 cycle) and drain read (4 cycles)
+     - 60 ns
+     - 120 ns
+   * - DRAM bus, WR (2 cycles) and a row change every 16 lines (6 cycles)
+     - 29 ns
+     - 58 ns
+   * - Buffer occupancy
+     - 33%
+     - 33%
+
+A 128-byte write occupies 81 hb_ck clocks (810 ns in fast mode) and costs 16 entries and 8 drain reads, 48 core cycles or 576 ns of buffer time, so the buffer keeps up with full-line writes as well. Refresh takes about 2% of the DRAM bus.
+
+Memory map
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 20 38
+
+   * - Macro
+     - Type
+     - Instance
+     - Address
+     - Word contents
+   * - P0
+     - 512x32
+     - ``u_pb``/``u_p0``
+     - {line[5:0], word[3:1]}
+     - bits 31:0 of the even core words (bank 0)
+   * - P1
+     - 512x32
+     - ``u_pb``/``u_p1``
+     - {line[5:0], word[3:1]}
+     - bits 63:32 of the even core words (bank 0)
+   * - P2
+     - 512x32
+     - ``u_pb``/``u_p2``
+     - {line[5:0], word[3:1]}
+     - bits 31:0 of the odd core words (bank 1)
+   * - P3
+     - 512x32
+     - ``u_pb``/``u_p3``
+     - {line[5:0], word[3:1]}
+     - bits 63:32 of the odd core words (bank 1)
+   * - W0
+     - 512x32
+     - ``u_wcb``/``u_w0``
+     - {line[4:0], word[3:0]}
+     - bits 31:0 of each core word, written with byte masks
+   * - W1
+     - 512x32
+     - ``u_wcb``/``u_w1``
+     - {line[4:0], word[3:0]}
+     - bits 63:32 of each core word, written with byte masks
+   * - M
+     - 256x32
+     - ``u_wcb``/``u_mask``
+     - {line[4:0], sector[2:0]}
+     - bits 7:0 byte enables of the even word of the sector, bits 15:8 of the odd word, bits 31:16 written 0 and never read
+
+Four 512x32 macros hold exactly 64 lines, so PREFETCH_LINES can be set from 48 to 64 without changing the macros. A mask word is written whole on the first write to a clean sector, so no clearing pass is needed. Every macro uses its read-write port 0, and port 1 is tied off.
+
+Floorplan
+---------
+
+The macros stand in two rows flush with the north and south core edges, with their port-0 edges facing the central channel and 60 um between neighbours. Both rows start 60 um in from the east core edge. The north row holds P0, P1, W0 and M, from the east corner. The south row holds P2, P3 and W1, from the east corner, which leaves the south-west corner for the ring, configuration and scan logic. Port 1's tie pins lie on the top and right macro edges, so the die keeps a margin of about 10 um around the core.
+
+The channel between the rows is about 960 um tall. The front end and the hb_ck sides of the FIFOs take its west end, the DFI datapath and scheduler its east end, and the tags of both buffers the middle. The fill path is therefore next to the PHY. The read-return bus and the drain bus each cross the long axis once and are registered where they leave the macro rows. Soft blockages keep cells out of the gaps between macros.
+
+The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
+
+Power
+-----
+
+The grid has met1 rails and straps on met4 and met5, and the met5 straps are the block's supply pins. Over the macros, met5 straps connect to the macros' met4 supply pins. Static IR drop must stay at or below 3% on each rail, with 6 mW for each 512x32 and 4 mW for each 256x32 macro, because the macro models carry no power.
+
+Idle standard-cell power (hb_cs_n high, DRAM in power-down, clocks running, fast mode) must be at most 15% of the sustained-read figure. This needs every gated branch closed at its root while idle, and it is why the wake rules above keep only the always-on logic and the refresh path running. The DRAM control enters power-down after 16 idle cycles with pd_enable set.
+
+Test
+----
+
+Scan replaces every flop except the mux's four enable flops and the flops of their two reset synchronizers, which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
+
+Ordering models
+---------------
+
+The ordering between the prefetch buffer, the write-combining buffer and the scheduler was checked in Murphi before the RTL was written. ``make model`` builds both models with rumur and runs them outside CI, and a run that passes five minutes fails.
+
+The message model (``model/ordering.m``) has the front end, the dispatcher, both buffers, the scheduler and the DRAM, at two lines of two sectors, two prefetch lines, one write-combining line, command, write data and read-return FIFOs of two entries, a scheduler queue of two, two tags, four host transactions and a free-running refresh. It checks that a read returns the latest write, that words come in burst order, that only one fill is in flight, that every clock branch opens when it has work, and that the core settles with every branch closed once the host goes quiet. Data is kept for one location only, which is enough because the two lines are symmetric under next-line prefetch. The pipeline model (``model/prefetch_pipeline.m``) steps the prefetch buffer one clock edge at a time with its tag table, sector valid bits, fill state, skid registers and macro hold cycles, at two lines of two sectors (four words) and a read-return FIFO of two. It checks that a valid sector holds current data, that no macro is clocked between a read and its capture, that no fill word is lost, that no entry is pushed into a full FIFO and that a hit's first word is captured within five edges of rd_start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time (4 threads)
+     - Result
+   * - ordering
+     - 9,670,026
+     - 213 s
+     - no error
+   * - prefetch_pipeline
+     - 185,300
+     - 10 s
+     - no error
+
+With each rule removed in turn, the models find these faults (the message model then with three host transactions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule removed
+     - Fault found
+   * - Stale fill
+     - A read is abandoned while its fill is requested, a write to the same line follows, and the fill sets the sector valid with the DRAM's old data.
+   * - Flush before fill
+     - A write is followed by a read miss of its line, and the fill reads the DRAM before the dirty sector has drained.
+   * - maint_req opens the scheduler branch
+     - With the host quiet, a refresh falls due and never happens.
+   * - A read stops when the host goes idle
+     - After the last read the stream fills the read-return FIFO and holds pb_busy, so the core never settles.
+   * - Fill ends with its last word in the macro
+     - A fill that ends when its last word arrives leaves that word in a skid register with no fill to write it to.
+   * - Hit bound of five edges, tightened to four
+     - A hit on the critical sector of a line still being filled waits one cycle behind a fill word.
+
+These are the points the models made us decide:
+
+* An invalidation frees a line that has no fill. A line whose fill has not yet been requested is released and its fill cancelled. A line whose fill is in flight is marked stale, its words are written but set no valid bit, and it is released when the fill ends. A stale line never hits.
+* A fill ends, and a stale line is released, only when its last word is in the macro, not when it arrives.
+* A sector becomes valid when both of its words are in the macro, so a word still in a skid register is never read.
+* The skid register has priority over the arriving fill word, and that word over the read stream. A read-first order was also checked and passes, but it gives no better bound.
+* A read stops on the next command or when the host goes idle.
+* A two-bit tag can be reused only after the earlier transaction's words have left the read path. The model enforces this as an assumption. In the block it holds by timing, because a read stops within a few core cycles of the next command, so its last words reach the front end, and are discarded there, long before a transaction three later takes data at its edge 14.
+* The hit bound holds only when the read-return FIFO has room at the lookup, which the front end's discarding of old-tag entries gives.
+
+The models leave out resets, the rate-change sequence (beyond a held scheduler), power-down, byte masks within a sector, write-FIFO overflow (the host model stays inside the allowance), linear bursts in the pipeline model, and CR0 burst lengths shorter than a line. The message model was cut to four host transactions and two-entry FIFOs to stay under five minutes, so it does not cover sequences that need more transactions or deeper FIFOs to collide.
+
+RTL freeze
+----------
+
+The outline is fixed at RTL freeze, when its figures from the first synthesis join the locked limits. The RTL has not been declared frozen yet, so the outline still follows the synthesized area by the formula above.
