@@ -103,7 +103,8 @@
       "+test=rate",
       "+test=slow_boot",
       "+test=coherence",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +transactions=300"
     ]
   },
   "spec": "doc/plan.rst",

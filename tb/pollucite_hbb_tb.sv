@@ -1,0 +1,1117 @@
+// Pollucite-HBB top-level testbench
+`timescale 1ns/1ps
+module pollucite_hbb_tb;
+  import phb_ref_model::*;
+
+  // clocks
+  logic hb_ck;
+  logic dfi_fast;
+  logic dfi_slow;
+  logic ring_ck;
+  logic scan_ck;
+  real hb_half = 5.0;
+  real fast_period = 10.0;
+
+  initial begin
+    hb_ck = 1'b0;
+    #0.5;
+    forever begin
+      hb_ck = 1'b1;
+      #(hb_half);
+      hb_ck = 1'b0;
+      #(hb_half);
+    end
+  end
+
+  // The PHY clocks are phased so that no falling edge of one, where the PHY model samples, meets a rising edge of the other
+  initial begin
+    dfi_fast = 1'b0;
+    #1.0;
+    forever begin
+      dfi_fast = 1'b1;
+      #6.0;
+      dfi_fast = 1'b0;
+      #6.0;
+    end
+  end
+
+  initial begin
+    dfi_slow = 1'b0;
+    #4.0;
+    forever begin
+      dfi_slow = 1'b1;
+      #12.0;
+      dfi_slow = 1'b0;
+      #12.0;
+    end
+  end
+
+  initial begin
+    ring_ck = 1'b0;
+    #2.5;
+    forever begin
+      ring_ck = 1'b1;
+      #25.0;
+      ring_ck = 1'b0;
+      #25.0;
+    end
+  end
+
+  // resets and test pins
+  logic hb_rst_n;
+  logic dfi_rst_n;
+  logic ring_rst_n;
+  logic boot_slow;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+
+  // Resets start high and fall at the start of the boot, so that every asynchronous reset sees an edge
+  initial begin
+    hb_rst_n = 1'b1;
+    dfi_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    boot_slow = 1'b0;
+    scan_ck = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+  end
+
+  // design
+  logic        hb_cs_n;
+  logic [15:0] hb_dq_in;
+  logic [1:0]  hb_rwds_in;
+  logic [15:0] hb_dq_out;
+  logic        hb_dq_oe;
+  logic [1:0]  hb_rwds_out;
+  logic        hb_rwds_oe;
+  logic [12:0] dfi_address_p0;
+  logic [12:0] dfi_address_p1;
+  logic [2:0]  dfi_bank_p0;
+  logic [2:0]  dfi_bank_p1;
+  logic        dfi_ras_n_p0;
+  logic        dfi_ras_n_p1;
+  logic        dfi_cas_n_p0;
+  logic        dfi_cas_n_p1;
+  logic        dfi_we_n_p0;
+  logic        dfi_we_n_p1;
+  logic        dfi_cs_n_p0;
+  logic        dfi_cs_n_p1;
+  logic        dfi_cke_p0;
+  logic        dfi_cke_p1;
+  logic        dfi_odt_p0;
+  logic        dfi_odt_p1;
+  logic        dfi_reset_n_p0;
+  logic        dfi_reset_n_p1;
+  logic        dfi_wrdata_en_p0;
+  logic        dfi_wrdata_en_p1;
+  logic [31:0] dfi_wrdata_p0;
+  logic [31:0] dfi_wrdata_p1;
+  logic [3:0]  dfi_wrdata_mask_p0;
+  logic [3:0]  dfi_wrdata_mask_p1;
+  logic        dfi_rddata_en_p0;
+  logic        dfi_rddata_en_p1;
+  logic [31:0] dfi_rddata_p0;
+  logic [31:0] dfi_rddata_p1;
+  logic        dfi_rddata_valid_p0;
+  logic        dfi_rddata_valid_p1;
+  logic        dfi_init_start;
+  logic        dfi_init_complete;
+  logic [4:0]  dfi_frequency;
+  logic        ring_in;
+  logic        ring_shift;
+  logic        ring_update;
+  logic        ring_out;
+  logic [7:0]  scan_out;
+
+  pollucite_hbb dut (
+    .hb_ck(hb_ck),
+    .hb_rst_n(hb_rst_n),
+    .hb_cs_n(hb_cs_n),
+    .hb_dq_in(hb_dq_in),
+    .hb_rwds_in(hb_rwds_in),
+    .hb_dq_out(hb_dq_out),
+    .hb_dq_oe(hb_dq_oe),
+    .hb_rwds_out(hb_rwds_out),
+    .hb_rwds_oe(hb_rwds_oe),
+    .dfi_fast(dfi_fast),
+    .dfi_slow(dfi_slow),
+    .dfi_rst_n(dfi_rst_n),
+    .dfi_address_p0(dfi_address_p0),
+    .dfi_address_p1(dfi_address_p1),
+    .dfi_bank_p0(dfi_bank_p0),
+    .dfi_bank_p1(dfi_bank_p1),
+    .dfi_ras_n_p0(dfi_ras_n_p0),
+    .dfi_ras_n_p1(dfi_ras_n_p1),
+    .dfi_cas_n_p0(dfi_cas_n_p0),
+    .dfi_cas_n_p1(dfi_cas_n_p1),
+    .dfi_we_n_p0(dfi_we_n_p0),
+    .dfi_we_n_p1(dfi_we_n_p1),
+    .dfi_cs_n_p0(dfi_cs_n_p0),
+    .dfi_cs_n_p1(dfi_cs_n_p1),
+    .dfi_cke_p0(dfi_cke_p0),
+    .dfi_cke_p1(dfi_cke_p1),
+    .dfi_odt_p0(dfi_odt_p0),
+    .dfi_odt_p1(dfi_odt_p1),
+    .dfi_reset_n_p0(dfi_reset_n_p0),
+    .dfi_reset_n_p1(dfi_reset_n_p1),
+    .dfi_wrdata_en_p0(dfi_wrdata_en_p0),
+    .dfi_wrdata_en_p1(dfi_wrdata_en_p1),
+    .dfi_wrdata_p0(dfi_wrdata_p0),
+    .dfi_wrdata_p1(dfi_wrdata_p1),
+    .dfi_wrdata_mask_p0(dfi_wrdata_mask_p0),
+    .dfi_wrdata_mask_p1(dfi_wrdata_mask_p1),
+    .dfi_rddata_en_p0(dfi_rddata_en_p0),
+    .dfi_rddata_en_p1(dfi_rddata_en_p1),
+    .dfi_rddata_p0(dfi_rddata_p0),
+    .dfi_rddata_p1(dfi_rddata_p1),
+    .dfi_rddata_valid_p0(dfi_rddata_valid_p0),
+    .dfi_rddata_valid_p1(dfi_rddata_valid_p1),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .dfi_frequency(dfi_frequency),
+    .ring_ck(ring_ck),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_out(ring_out),
+    .scan_ck(scan_ck),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench units
+  phb_tb_host u_host (
+    .hb_ck(hb_ck),
+    .hb_rst_n(hb_rst_n),
+    .dfi_rst_n(dfi_rst_n),
+    .hb_cs_n(hb_cs_n),
+    .hb_dq_in(hb_dq_in),
+    .hb_rwds_in(hb_rwds_in),
+    .hb_dq_out(hb_dq_out),
+    .hb_dq_oe(hb_dq_oe),
+    .hb_rwds_out(hb_rwds_out),
+    .hb_rwds_oe(hb_rwds_oe)
+  );
+
+  phb_tb_phy u_phy (
+    .dfi_fast(dfi_fast),
+    .dfi_slow(dfi_slow),
+    .dfi_rst_n(dfi_rst_n),
+    .boot_slow(boot_slow),
+    .dfi_address_p0(dfi_address_p0),
+    .dfi_address_p1(dfi_address_p1),
+    .dfi_bank_p0(dfi_bank_p0),
+    .dfi_bank_p1(dfi_bank_p1),
+    .dfi_ras_n_p0(dfi_ras_n_p0),
+    .dfi_ras_n_p1(dfi_ras_n_p1),
+    .dfi_cas_n_p0(dfi_cas_n_p0),
+    .dfi_cas_n_p1(dfi_cas_n_p1),
+    .dfi_we_n_p0(dfi_we_n_p0),
+    .dfi_we_n_p1(dfi_we_n_p1),
+    .dfi_cs_n_p0(dfi_cs_n_p0),
+    .dfi_cs_n_p1(dfi_cs_n_p1),
+    .dfi_cke_p0(dfi_cke_p0),
+    .dfi_cke_p1(dfi_cke_p1),
+    .dfi_odt_p0(dfi_odt_p0),
+    .dfi_odt_p1(dfi_odt_p1),
+    .dfi_reset_n_p0(dfi_reset_n_p0),
+    .dfi_reset_n_p1(dfi_reset_n_p1),
+    .dfi_wrdata_en_p0(dfi_wrdata_en_p0),
+    .dfi_wrdata_en_p1(dfi_wrdata_en_p1),
+    .dfi_wrdata_p0(dfi_wrdata_p0),
+    .dfi_wrdata_p1(dfi_wrdata_p1),
+    .dfi_wrdata_mask_p0(dfi_wrdata_mask_p0),
+    .dfi_wrdata_mask_p1(dfi_wrdata_mask_p1),
+    .dfi_rddata_en_p0(dfi_rddata_en_p0),
+    .dfi_rddata_en_p1(dfi_rddata_en_p1),
+    .dfi_rddata_p0(dfi_rddata_p0),
+    .dfi_rddata_p1(dfi_rddata_p1),
+    .dfi_rddata_valid_p0(dfi_rddata_valid_p0),
+    .dfi_rddata_valid_p1(dfi_rddata_valid_p1),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .dfi_frequency(dfi_frequency)
+  );
+
+  phb_tb_ring u_ring (
+    .ring_ck(ring_ck),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_out(ring_out)
+  );
+
+  // scan_out is tied low in functional mode
+  always @(negedge hb_ck)
+    if (u_host.checking && scan_out !== 8'h00)
+      fail($sformatf("scan_out = %02h outside scan mode", scan_out));
+
+  // configuration bits of the ring: [0] rate slow, [1] clear overflow, [2] power-down enable, [3] prefetch enable
+  localparam logic [3:0] CONFIG_DEFAULT = 4'b1100;
+  localparam logic [3:0] CONFIG_SLOW = 4'b1101;
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  int transactions = 600;
+  int read_timeout = 3000;
+  int high_edges = 1;
+  bit random_gaps = 0;
+  int hits_checked = 0;
+  int hit_latency_worst = 0;
+  int burst_worst = 0;
+
+  // Lines the host has read since they were last written. Lines are replaced in allocation order and the
+  // prefetch buffer holds at least 48, so a line counts as resident for 24 fills after its own.
+  bit resident [int];
+
+  function automatic logic [25:0] line_address(int line, int word);
+    return {20'(line), 6'(word)};
+  endfunction
+
+  // line number from row, bank and line within the row
+  function automatic int line_at(int row, int bank, int index);
+    return (row << 7) | (bank << 4) | index;
+  endfunction
+
+  function automatic bit hit_expected(int line);
+    if (!resident.exists(line) || !u_phy.fill_number.exists(line) || u_phy.fills_started - u_phy.fill_number[line] > 24)
+      return 0;
+    if (!u_phy.fill_end_ns.exists(line) || u_phy.fill_start_ns[line] > u_phy.fill_end_ns[line])
+      return 0;
+    return $realtime - u_phy.fill_end_ns[line] > 300.0;
+  endfunction
+
+  function automatic bit near_rate_change();
+    return u_phy.changing || $realtime - u_phy.change_end < 400.0;
+  endfunction
+
+  function automatic int gap_edges();
+    return random_gaps ? $urandom_range(3, 1) : high_edges;
+  endfunction
+
+  // host access helpers
+  task automatic read_memory(logic [25:0] ha, int count, bit linear = 0, bit must_hit = 0, int timeout = 0);
+    int seen;
+    int first;
+    bit gapped;
+    bit interrupted;
+    bit hit;
+    int changes;
+    bit changing;
+    hit = hit_expected(int'(ha[25:6]));
+    changes = u_phy.changes_done;
+    changing = near_rate_change();
+    if (must_hit && !hit)
+      fail($sformatf("bench: line %05h should be resident before this read", ha[25:6]));
+    u_host.read(1'b0, linear, {6'd0, ha}, count, timeout > 0 ? timeout : read_timeout, gap_edges(), seen, first,
+                gapped, interrupted);
+    if (interrupted)
+      return;
+    if (seen < count)
+      fail($sformatf("read of %0d words at HA %07h got %0d before the time-out", count, ha, seen));
+    if (hit && !changing && !near_rate_change() && changes == u_phy.changes_done && seen > 0) begin
+      hits_checked++;
+      if (first != 14)
+        fail($sformatf("read hit at HA %07h: first word in cycle %0d, expected 14", ha, first));
+      if (gapped)
+        fail($sformatf("read hit at HA %07h: strobe held between words", ha));
+      if (first > hit_latency_worst)
+        hit_latency_worst = first;
+      if (count == 64 && !linear && u_host.last_cycle - first + 1 > burst_worst)
+        burst_worst = u_host.last_cycle - first + 1;
+    end
+    if (seen > 0)
+      resident[int'(ha[25:6])] = 1;
+  endtask
+
+  task automatic write_memory(logic [25:0] ha, int count, bit linear = 0, bit random_masks = 0,
+                              int edges = -1);
+    logic [15:0] data [$];
+    logic [1:0] mask [$];
+    for (int i = 0; i < count; i++) begin
+      data.push_back(16'($urandom));
+      mask.push_back(random_masks && $urandom_range(3) == 0 ? 2'($urandom) : 2'b00);
+      resident.delete(int'(burst_address(ha, i, linear, burst_code) >> 6));
+    end
+    u_host.write(linear, ha, data, mask, edges >= 0 ? edges : gap_edges());
+  endtask
+
+  task automatic write_line(int line);
+    write_memory(line_address(line, 0), 64, 1'b1);
+  endtask
+
+  task automatic read_register(logic [31:0] ra, int count, output logic [15:0] data);
+    int seen;
+    int first;
+    bit gapped;
+    bit interrupted;
+    u_host.read(1'b1, 1'b0, ra, count, 100, gap_edges(), seen, first, gapped, interrupted);
+    data = u_host.last_data;
+    if (interrupted)
+      return;
+    if (seen < count || first != 14 || gapped)
+      fail($sformatf("register %08h read: %0d of %0d words, first in cycle %0d, gap %0d", ra, seen, count, first,
+                     gapped));
+  endtask
+
+  task automatic check_register(logic [31:0] ra, int count = 2);
+    logic [15:0] data;
+    read_register(ra, count, data);
+  endtask
+
+  task automatic set_burst(logic [1:0] code);
+    u_host.write_register(RA_CR0, {14'($urandom), code}, gap_edges());
+  endtask
+
+  task automatic set_hb_period(real period);
+    u_host.cycles(2);
+    hb_half = period / 2.0;
+    u_host.cycles(2);
+  endtask
+
+  task automatic idle(real ns);
+    #(ns);
+    u_host.cycles(1);
+  endtask
+
+  // status as CR1 shows it, once the synchronisers have settled
+  task automatic settle_status(bit slow, bit overflow);
+    idle(800.0);
+    expect_status({1'b1, overflow, 1'b0, slow}, 4'b1111);
+    check_register(RA_CR1, 2);
+    u_ring.check_status({1'b1, overflow, 1'b0, slow}, 4'b1111);
+  endtask
+
+  // power-up, with the ring's rate as the clock mux's boot rate
+  task automatic boot(bit slow = 0, logic [3:0] config_bits = CONFIG_DEFAULT);
+    #1;
+    hb_rst_n = 1'b0;
+    dfi_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    boot_slow = slow;
+    hb_half = (slow ? 20.0 : fast_period) / 2.0;
+    #200;
+    @(posedge ring_ck);
+    #1;
+    ring_rst_n = 1'b1;
+    u_ring.cycles(3);
+    u_ring.checking = 1;
+    if (config_bits != CONFIG_DEFAULT)
+      u_ring.write_config(config_bits);
+    @(posedge hb_ck);
+    #1;
+    hb_rst_n = 1'b1;
+    dfi_rst_n = 1'b1;
+    u_host.cycles(3);
+    u_host.checking = 1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    realtime deadline;
+    deadline = $realtime + 20000.0;
+    while (!u_phy.ready && $realtime < deadline)
+      u_host.cycles(1);
+    if (!u_phy.ready)
+      fail("DRAM not initialized 20 us after reset");
+    u_host.cycles(1);
+  endtask
+
+  // Resets are released just after a rising edge, so that the third rising edge after release is
+  // the first one at which the host may start a transaction (or the ring may shift).
+  task automatic release_hb_reset();
+    @(posedge hb_ck);
+    #1;
+    hb_rst_n = 1'b1;
+    u_host.cycles(3);
+  endtask
+
+  task automatic release_dfi_reset();
+    @(posedge hb_ck);
+    #1;
+    dfi_rst_n = 1'b1;
+    u_host.cycles(3);
+  endtask
+
+  task automatic release_ring_reset();
+    @(posedge ring_ck);
+    #1;
+    ring_rst_n = 1'b1;
+    u_ring.cycles(3);
+  endtask
+
+  task automatic dram_reset_begin();
+    dfi_rst_n = 1'b0;
+    resident.delete();
+  endtask
+
+  // mixed traffic over a pool of lines
+  int pool [$];
+
+  task automatic make_pool();
+    pool.delete();
+    for (int n = 0; n < 96; n++)
+      pool.push_back(line_at(n < 32 ? 1 : n < 64 ? 2 : 9, n % 32 < 16 ? 0 : 5, n % 16));
+  endtask
+
+  task automatic random_transaction(bit register_writes = 1);
+    int pick;
+    int line;
+    logic [25:0] ha;
+    logic [15:0] data;
+    pick = $urandom_range(99);
+    line = pool[$urandom_range(pool.size() - 1)];
+    ha = line_address(line, $urandom_range(63));
+    if (pick < 45)
+      read_memory(ha, pick < 10 ? 64 : $urandom_range(70, 1), $urandom_range(1));
+    else if (pick < 85)
+      write_memory(ha, pick < 50 ? 64 : $urandom_range(40, 1), $urandom_range(1), 1'b1);
+    else if (pick < 87)
+      u_host.abandon(1'($urandom), $urandom_range(3, 1), gap_edges());
+    else if (pick < 95)
+      case ($urandom_range(5))
+        0: check_register(RA_ID0, $urandom_range(4, 1));
+        1: check_register(RA_ID1, $urandom_range(4, 1));
+        2: check_register(RA_CR0, $urandom_range(4, 1));
+        3: check_register(RA_CR1, $urandom_range(4, 1));
+        4: check_register(32'h0000_0802, 1);
+        default: check_register(32'h1000_0800, 1);
+      endcase
+    else if (register_writes)
+      set_burst(2'($urandom));
+    else
+      read_register(RA_ID0, 1, data);
+  endtask
+
+  // workload: sustained 128-byte read hits, the activity for power
+  task automatic test_workload();
+    int lines [$];
+    boot();
+    for (int i = 0; i < 16; i++)
+      lines.push_back(line_at(3, i % 4, i / 4));
+    foreach (lines[i])
+      read_memory(line_address(lines[i], 0), 64);
+    idle(500.0);
+    for (int n = 0; n < 40; n++)
+      read_memory(line_address(lines[n % 16], (n * 13) % 64), 64, 1'b0, 1'b1);
+    $display("FIGURE hit_latency_hb_clocks %0d", hit_latency_worst);
+    $display("FIGURE burst_hb_clocks %0d", burst_worst);
+    $display("FIGURE fill_core_cycles %0d", u_phy.fill_span_max);
+    if (hit_latency_worst != 14 || burst_worst != 64 || u_phy.fill_span_max != 16)
+      fail("workload figures differ from 14, 64 and 16");
+  endtask
+
+  // R1: a read hit and a write as the first transactions after a long idle, with refresh and power-down
+  task automatic test_idle();
+    int line_a;
+    int line_b;
+    int refreshes;
+    int power_downs;
+    line_a = line_at(5, 2, 3);
+    line_b = line_at(5, 6, 9);
+    boot();
+    write_line(line_a);
+    read_memory(line_address(line_a, 0), 64);
+    idle(400.0);
+    read_memory(line_address(line_a, 7), 16, 1'b0, 1'b1);
+
+    refreshes = u_phy.refreshes;
+    power_downs = u_phy.power_downs;
+    idle(20000.0);
+    if (u_phy.refreshes - refreshes < 2)
+      fail($sformatf("%0d refreshes in 20 us of idle", u_phy.refreshes - refreshes));
+    if (u_phy.power_downs == power_downs || !u_phy.in_power_down)
+      fail("DRAM not in power-down after a long idle");
+    read_memory(line_address(line_a, 40), 24, 1'b0, 1'b1);
+
+    idle(5000.0);
+    if (!u_phy.in_power_down)
+      fail("DRAM not in power-down before the write");
+    write_memory(line_address(line_b, 12), 5, 1'b0);
+    idle(5000.0);
+    read_memory(line_address(line_b, 0), 64);
+    idle(5000.0);
+    write_memory(line_address(line_a, 62), 4, 1'b1);
+    read_memory(line_address(line_a, 60), 8, 1'b1);
+    settle_status(0, 0);
+  endtask
+
+  // R6, R7: short reads back to back with one clock of chip select high, then reads and writes mixed
+  task automatic test_short_reads();
+    int lines [$];
+    int counts [$];
+    logic [15:0] data;
+    counts = {1, 1, 2, 3, 5, 1, 4};
+    lines.push_back(line_at(7, 1, 2));
+    lines.push_back(line_at(7, 1, 3));
+    lines.push_back(line_at(8, 4, 0));
+    boot();
+    foreach (lines[i]) begin
+      write_line(lines[i]);
+      read_memory(line_address(lines[i], 0), 64);
+    end
+    idle(600.0);
+
+    for (int i = 0; i < 28; i++)
+      read_memory(line_address(lines[i % 3], $urandom_range(63)), counts[i % 7], i[1], 1'b1);
+
+    read_memory(line_address(lines[0], 5), 3);
+    write_memory(line_address(lines[1], 9), 1);
+    read_memory(line_address(lines[1], 8), 4);
+    write_memory(line_address(lines[2], 30), 2);
+    write_memory(line_address(lines[2], 31), 1);
+    read_memory(line_address(lines[2], 28), 6);
+    read_memory(line_address(lines[0], 63), 1);
+    write_memory(line_address(lines[0], 0), 1);
+    write_memory(line_address(lines[0], 1), 0);
+    read_memory(line_address(lines[0], 0), 3);
+
+    u_host.abandon(1'b1, 2, 1);
+    read_memory(line_address(lines[2], 2), 3);
+    u_host.abandon(1'b0, 3, 1);
+    read_memory(line_address(lines[1], 62), 3, 1'b1);
+    u_host.write_register(RA_ID0, 16'h5A5A, 1);
+    u_host.write_register(32'h0000_0803, 16'hFFFF, 1);
+    read_register(RA_ID0, 1, data);
+    read_register(RA_CR0, 2, data);
+    read_memory(line_address(lines[1], 20), 2);
+    check_register(RA_ID1, 1);
+    check_register(32'h0000_0002, 1);
+    check_register(32'h0000_0802, 1);
+
+    for (int code = 1; code < 4; code++) begin
+      set_burst(2'(code));
+      read_memory(line_address(lines[1], 27), 40);
+      write_memory(line_address(lines[2], 45), 20);
+      read_memory(line_address(lines[2], 40), 37);
+      check_register(RA_CR0, 1);
+    end
+    set_burst(2'b00);
+    read_memory(line_address(lines[2], 33), 70);
+  endtask
+
+  // R2: one-word writes with a stride of one line at the full host rate, read back, no overflow
+  task automatic test_stride_writes();
+    int first_line;
+    int offsets [$];
+    first_line = line_at(11, 0, 0);
+    boot();
+    for (int i = 0; i < 128; i++) begin
+      offsets.push_back($urandom_range(63));
+      write_memory(line_address(first_line + i, offsets[i]), 1, 1'b0, i % 5 == 4);
+    end
+    for (int i = 0; i < 128; i += 4)
+      read_memory(line_address(first_line + i, offsets[i]), 1);
+    for (int i = 2; i < 128; i += 16)
+      read_memory(line_address(first_line + i, 0), 64);
+    settle_status(0, 0);
+  endtask
+
+  // R5: hb_rst_n alone in mid-read and mid-write, then an access at the first edge allowed
+  task automatic test_reset_hb();
+    int lines [$];
+    bit done;
+    lines.push_back(line_at(20, 0, 1));
+    lines.push_back(line_at(20, 0, 2));
+    lines.push_back(line_at(21, 3, 5));
+    lines.push_back(line_at(22, 7, 15));
+    boot();
+    write_line(lines[0]);
+    write_line(lines[1]);
+    read_memory(line_address(lines[0], 0), 64);
+    read_memory(line_address(lines[1], 0), 64);
+    set_burst(2'b11);
+    idle(500.0);
+
+    done = 0;
+    fork
+      begin
+        read_memory(line_address(lines[0], 3), 64, 1'b1);
+        done = 1;
+      end
+    join_none
+    repeat (30) @(posedge hb_ck);
+    #2.3;
+    hb_rst_n = 1'b0;
+    wait (done);
+    #57;
+    release_hb_reset();
+    read_memory(line_address(lines[1], 10), 32, 1'b0, 1'b1);
+    check_register(RA_CR0, 2);
+
+    set_burst(2'b01);
+    done = 0;
+    fork
+      begin
+        write_memory(line_address(lines[2], 0), 64, 1'b1);
+        done = 1;
+      end
+    join_none
+    repeat (36) @(posedge hb_ck);
+    #7.1;
+    hb_rst_n = 1'b0;
+    wait (done);
+    #33;
+    release_hb_reset();
+    write_memory(line_address(lines[3], 4), 8);
+    read_memory(line_address(lines[3], 0), 16);
+    read_memory(line_address(lines[2], 0), 64);
+    check_register(RA_CR0, 1);
+
+    done = 0;
+    fork
+      begin
+        read_memory(line_address(lines[3] + 1, 0), 8, 1'b1);
+        done = 1;
+      end
+    join_none
+    repeat (22) @(posedge hb_ck);
+    #4.4;
+    hb_rst_n = 1'b0;
+    wait (done);
+    #120;
+    release_hb_reset();
+    read_memory(line_address(lines[3] + 1, 0), 8, 1'b1);
+    read_memory(line_address(lines[0], 0), 64, 1'b0, 1'b1);
+    settle_status(0, 0);
+  endtask
+
+  // R5: dfi_rst_n alone in mid-read and mid-write; the host ends its transaction while the link is in reset
+  task automatic test_reset_dfi();
+    int lines [$];
+    bit done;
+    logic [15:0] data;
+    lines.push_back(line_at(30, 1, 0));
+    lines.push_back(line_at(30, 1, 1));
+    lines.push_back(line_at(31, 2, 7));
+    lines.push_back(line_at(32, 5, 3));
+    lines.push_back(line_at(33, 0, 12));
+    boot();
+    write_line(lines[0]);
+    read_memory(line_address(lines[0], 0), 64);
+    set_burst(2'b01);
+
+    done = 0;
+    fork
+      begin
+        read_memory(line_address(lines[2], 9), 64, 1'b0, 1'b0, 60);
+        done = 1;
+      end
+    join_none
+    repeat (20) @(posedge hb_ck);
+    #3.7;
+    dram_reset_begin();
+    wait (done);
+    expect_status(4'b0000, 4'b1100);
+    check_register(RA_CR1, 2);
+    check_register(RA_CR0, 2);
+    release_dfi_reset();
+    read_memory(line_address(lines[0], 5), 8, 1'b0, 1'b0, 5000);
+    read_memory(line_address(lines[2], 9), 64);
+
+    write_memory(line_address(lines[3], 0), 64, 1'b1);
+    write_memory(line_address(lines[4], 17), 9);
+    done = 0;
+    fork
+      begin
+        write_memory(line_address(lines[1], 0), 64, 1'b1);
+        done = 1;
+      end
+    join_none
+    repeat (40) @(posedge hb_ck);
+    #1.9;
+    dram_reset_begin();
+    wait (done);
+    #150;
+    release_dfi_reset();
+    write_memory(line_address(lines[4], 3), 4);
+    read_memory(line_address(lines[4], 0), 32, 1'b0, 1'b0, 5000);
+    read_memory(line_address(lines[1], 0), 64);
+    read_memory(line_address(lines[3], 0), 64);
+    read_register(RA_CR0, 1, data);
+    settle_status(0, 0);
+  endtask
+
+  // R5: ring_rst_n alone under host traffic and in mid-shift, then a ring access at the first edge allowed
+  task automatic test_reset_ring();
+    int lines [$];
+    bit done;
+    lines.push_back(line_at(40, 4, 4));
+    lines.push_back(line_at(40, 4, 5));
+    lines.push_back(line_at(41, 6, 0));
+    boot();
+    write_line(lines[0]);
+    read_memory(line_address(lines[0], 0), 64);
+    read_memory(line_address(lines[1], 0), 64);
+    idle(500.0);
+
+    done = 0;
+    fork
+      begin
+        read_memory(line_address(lines[0], 0), 64, 1'b0, 1'b1);
+        read_memory(line_address(lines[1], 5), 64, 1'b0, 1'b1);
+        done = 1;
+      end
+    join_none
+    #300.7;
+    ring_rst_n = 1'b0;
+    #170;
+    release_ring_reset();
+    u_ring.write_config(CONFIG_DEFAULT);
+    wait (done);
+    settle_status(0, 0);
+
+    done = 0;
+    fork
+      begin
+        write_memory(line_address(lines[2], 0), 64, 1'b1);
+        read_memory(line_address(lines[2], 0), 64);
+        done = 1;
+      end
+    join_none
+    #211.3;
+    ring_rst_n = 1'b0;
+    #120;
+    release_ring_reset();
+    u_ring.check_status(4'b1000, 4'b1111);
+    wait (done);
+
+    done = 0;
+    fork
+      begin
+        u_ring.write_config(CONFIG_DEFAULT);
+        done = 1;
+      end
+    join_none
+    #230.1;
+    ring_rst_n = 1'b0;
+    wait (done);
+    release_ring_reset();
+    u_ring.check_status(4'b1000, 4'b1111);
+    read_memory(line_address(lines[1], 0), 64, 1'b0, 1'b1);
+  endtask
+
+  // traffic during a rate change: resident reads, writes to a few lines, reads that miss
+  int rate_lines [$];
+
+  task automatic rate_traffic();
+    int pick;
+    pick = $urandom_range(9);
+    if (pick < 5)
+      read_memory(line_address(rate_lines[$urandom_range(3)], $urandom_range(63)), $urandom_range(40, 1));
+    else if (pick < 8)
+      write_memory(line_address(rate_lines[4 + $urandom_range(3)], $urandom_range(63)), $urandom_range(8, 1));
+    else
+      read_memory(line_address(rate_lines[8 + $urandom_range(7)], $urandom_range(63)), $urandom_range(8, 1));
+  endtask
+
+  task automatic wait_rate(bit slow, bit traffic, realtime limit);
+    logic [15:0] cr1;
+    realtime deadline;
+    deadline = $realtime + limit;
+    cr1 = {15'd0, !slow};
+    while ((cr1[0] != slow || cr1[1] || !cr1[3]) && $realtime < deadline) begin
+      if (traffic)
+        rate_traffic();
+      else
+        idle(200.0);
+      read_register(RA_CR1, 1, cr1);
+    end
+    if (cr1[0] != slow || cr1[1])
+      fail($sformatf("rate change to %s not reported within %0.0f ns", slow ? "slow" : "fast", limit));
+  endtask
+
+  task automatic wait_parked(int changes);
+    realtime deadline;
+    deadline = $realtime + 20000.0;
+    while (!u_phy.in_self_refresh && u_phy.changes_done == changes && $realtime < deadline)
+      u_host.cycles(1);
+    if (!u_phy.in_self_refresh)
+      fail("DRAM not parked in self-refresh for the rate change");
+  endtask
+
+  // R3: rate changes both ways under traffic, then one that exceeds the write allowance
+  task automatic test_rate();
+    int changes;
+    for (int i = 0; i < 16; i++)
+      rate_lines.push_back(line_at(50 + i / 8, i % 8, i));
+    boot();
+    for (int i = 0; i < 4; i++)
+      read_memory(line_address(rate_lines[i], 0), 64);
+    idle(500.0);
+
+    // The change is requested while whole lines are still being written, so the drain before self-refresh
+    // has dirty lines to cover. While the DRAM is parked, sectors stay dirty and later writes merge masks.
+    set_hb_period(20.0);
+    expect_status(4'b0000, 4'b0100);
+    changes = u_phy.changes_done;
+    u_phy.relock_cycles = 400;
+    fork
+      u_ring.write_config(CONFIG_SLOW);
+      for (int i = 4; i < 6; i++)
+        write_line(rate_lines[i]);
+    join
+    wait_parked(changes);
+    write_memory(line_address(rate_lines[4], 1), 1);
+    write_memory(line_address(rate_lines[5], 2), 1);
+    write_memory(line_address(rate_lines[4], 3), 1, 1'b0, 1'b1);
+    write_memory(line_address(rate_lines[5], 0), 2, 1'b0, 1'b1);
+    write_memory(line_address(rate_lines[4], 2), 1);
+    u_phy.relock_cycles = 40;
+    wait_rate(1, 1, 60000.0);
+    if (u_phy.changes_done != changes + 1 || !u_phy.slow)
+      fail("PHY did not see one change to the slow rate");
+    settle_status(1, 0);
+    repeat (12)
+      rate_traffic();
+
+    expect_status(4'b0000, 4'b0100);
+    u_ring.write_config(CONFIG_DEFAULT);
+    wait_rate(0, 1, 60000.0);
+    if (u_phy.changes_done != changes + 2 || u_phy.slow)
+      fail("PHY did not see one change back to the fast rate");
+    set_hb_period(fast_period);
+    settle_status(0, 0);
+    repeat (12)
+      rate_traffic();
+
+    // The PHY holds the swap long enough for the host to write more new lines than the block can take
+    set_hb_period(20.0);
+    u_phy.relock_cycles = 1500;
+    expect_status(4'b0000, 4'b0000);
+    changes = u_phy.changes_done;
+    u_ring.write_config(CONFIG_SLOW);
+    wait_parked(changes);
+    phb_ref_model::lossy = 1;
+    for (int i = 0; i < 72; i++)
+      write_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
+    phb_ref_model::lossy = 0;
+    wait_rate(1, 0, 60000.0);
+    u_phy.relock_cycles = 40;
+    settle_status(1, 1);
+    for (int i = 0; i < 72; i += 9)
+      read_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
+
+    u_ring.write_config(CONFIG_SLOW | 4'b0010);
+    idle(1000.0);
+    u_ring.write_config(CONFIG_SLOW);
+    settle_status(1, 0);
+    for (int i = 0; i < 4; i++)
+      read_memory(line_address(rate_lines[i], 0), 64);
+  endtask
+
+  // R4: power-up in the slow rate from the ring, then dfi_rst_n alone with the configuration kept
+  task automatic test_slow_boot();
+    int lines [$];
+    int power_downs;
+    lines.push_back(line_at(70, 3, 3));
+    lines.push_back(line_at(70, 3, 4));
+    lines.push_back(line_at(71, 0, 8));
+    boot(1, 4'b1001);
+    if (!u_phy.slow)
+      fail("PHY not in the slow rate after a slow power-up");
+    settle_status(1, 0);
+    write_line(lines[0]);
+    read_memory(line_address(lines[0], 0), 64);
+    read_memory(line_address(lines[1], 0), 64, 1'b1);
+    idle(400.0);
+    read_memory(line_address(lines[0], 9), 64, 1'b0, 1'b1);
+    set_burst(2'b10);
+    power_downs = u_phy.power_downs;
+    idle(3000.0);
+    if (u_phy.power_downs != power_downs)
+      fail("power-down entered with pd_enable = 0");
+
+    #13.3;
+    dram_reset_begin();
+    #400;
+    release_dfi_reset();
+    read_memory(line_address(lines[2], 6), 8, 1'b0, 1'b0, 5000);
+    if (!u_phy.slow)
+      fail("PHY not in the slow rate after dfi_rst_n");
+    settle_status(1, 0);
+    check_register(RA_CR0, 1);
+    write_memory(line_address(lines[1], 2), 12);
+    read_memory(line_address(lines[1], 0), 8);
+    read_memory(line_address(lines[0], 0), 64);
+    idle(400.0);
+    read_memory(line_address(lines[0], 4), 8, 1'b0, 1'b1);
+    power_downs = u_phy.power_downs;
+    idle(3000.0);
+    if (u_phy.power_downs != power_downs)
+      fail("power-down entered after dfi_rst_n, so pd_enable = 0 was lost");
+    u_ring.check_status(4'b1001, 4'b1111);
+  endtask
+
+  // Did the refresh come after the fill of L, before the write to L+1, and ahead of any fill of L+1?
+  function automatic bit prefetch_behind_refresh(int from, int line, realtime write_done);
+    realtime line_end;
+    realtime next_start;
+    line_end = -1.0;
+    next_start = 1.0e12;
+    for (int i = from; i < u_phy.fill_log_line.size(); i++) begin
+      if (u_phy.fill_log_line[i] == line && line_end < 0.0)
+        line_end = u_phy.fill_log_end[i];
+      else if (u_phy.fill_log_line[i] == line + 1 && line_end >= 0.0 && next_start > 1.0e11)
+        next_start = u_phy.fill_log_start[i];
+    end
+    if (line_end < 0.0)
+      return 0;
+    foreach (u_phy.refresh_times[i])
+      if (u_phy.refresh_times[i] >= line_end - 100.0 && u_phy.refresh_times[i] <= write_done &&
+          u_phy.refresh_times[i] <= next_start)
+        return 1;
+    return 0;
+  endfunction
+
+  // Read of a line whose newer data sits in the write-combining buffer, and a write to a line whose
+  // next-line prefetch waits behind a refresh
+  task automatic test_coherence();
+    int line_a;
+    int line_b;
+    int reached;
+    realtime write_done;
+    realtime next_refresh;
+    int refreshes;
+    line_a = line_at(80, 2, 0);
+    line_b = line_at(80, 2, 1);
+    boot();
+    write_line(line_a);
+    read_memory(line_address(line_a, 0), 64);
+    read_memory(line_address(line_a, 0), 64);
+    write_memory(line_address(line_a, 17), 3);
+    read_memory(line_address(line_a, 16), 64);
+    write_memory(line_address(line_b, 50), 20, 1'b0, 1'b1);
+    read_memory(line_address(line_b, 0), 64);
+    write_memory(line_address(line_b, 3), 1);
+    write_memory(line_address(line_b, 3), 1);
+    read_memory(line_address(line_b, 2), 4);
+    write_memory(line_address(line_a, 60), 8, 1'b1);
+    read_memory(line_address(line_a, 63), 3, 1'b1);
+
+    // The linear read of L starts at a different lead before the expected refresh each time, so that one
+    // of them finds the prefetch of L+1 queued behind it when the host writes two bytes there.
+    reached = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int line;
+      int first_fill;
+      line = line_at(90 + attempt, 1, 4);
+      refreshes = u_phy.refreshes;
+      while (u_phy.refreshes == refreshes)
+        u_host.cycles(1);
+      next_refresh = u_phy.refresh_times[$] + 7800.0;
+      while ($realtime < next_refresh - 150.0 - 90.0 * attempt)
+        u_host.cycles(1);
+      first_fill = u_phy.fill_log_line.size();
+      read_memory(line_address(line, 60), 1, 1'b1);
+      write_memory(line_address(line + 1, 21), 1);
+      write_done = $realtime;
+      read_memory(line_address(line + 1, 0), 64, 1'b1);
+      reached += int'(prefetch_behind_refresh(first_fill, line, write_done));
+    end
+
+    // Without a refresh the write to L+1 lands while its prefetch is requested or streaming; the read of L
+    // is lengthened each time to move the write along the prefetch.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int line;
+      line = line_at(100 + attempt, 3, 8);
+      read_memory(line_address(line, 0), 1 + 3 * attempt, 1'b1);
+      write_memory(line_address(line + 1, 40), 1);
+      read_memory(line_address(line + 1, 32), 16, 1'b1);
+    end
+
+    // L+1 is written just before the read of L, so its sectors may still be dirty when the prefetch asks for the flush
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int line;
+      line = line_at(110 + attempt, 4, 2);
+      write_memory(line_address(line + 1, 0), 8 + 16 * attempt, 1'b1);
+      read_memory(line_address(line, 62), 1, 1'b1);
+      write_memory(line_address(line + 1, 63), 1);
+      read_memory(line_address(line + 1, 0), 64);
+    end
+
+    note($sformatf("coherence: the refresh fell between the fill of L and the write to L+1 in %0d of 6 attempts",
+                   reached));
+    if (reached == 0)
+      fail("coherence: no attempt placed the refresh between the fill of L and the write to L+1");
+  endtask
+
+  // mixed seeded traffic over more lines than the prefetch buffer holds
+  task automatic test_random();
+    make_pool();
+    random_gaps = 1;
+    boot();
+    for (int n = 0; n < transactions; n++) begin
+      random_transaction();
+      if (n % 60 == 59) begin
+        u_ring.write_config({1'($urandom), 1'($urandom), 2'b00});
+        idle(2000.0);
+      end
+    end
+    u_ring.write_config(CONFIG_DEFAULT);
+    settle_status(0, 0);
+  endtask
+
+  // end of a run: let the write-combining buffer drain, then compare the DRAM with the host's writes
+  task automatic finish_run();
+    realtime deadline;
+    deadline = $realtime + 40000.0;
+    while ($realtime - u_phy.last_access_ns < 2000.0 && $realtime < deadline)
+      idle(200.0);
+    u_phy.final_checks();
+    $display("%s: %0d host transactions, %0d checked hits, %0d fills, %0d refreshes, %0d power-downs, %0d self-refreshes",
+             test_name, u_host.transactions, hits_checked, u_phy.fills, u_phy.refreshes, u_phy.power_downs,
+             u_phy.self_refreshes);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    realtime limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("transactions=%d", transactions));
+    void'($value$plusargs("period_ns=%f", fast_period));
+    void'($urandom(seed));
+    limit = 5.0e5;
+    if (!$value$plusargs("watchdog_us=%f", limit))
+      limit = 5.0e5;
+    else
+      limit = limit * 1000.0;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "short_reads": test_short_reads();
+      "stride_writes": test_stride_writes();
+      "reset_hb": test_reset_hb();
+      "reset_dfi": test_reset_dfi();
+      "reset_ring": test_reset_ring();
+      "rate": test_rate();
+      "slow_boot": test_slow_boot();
+      "coherence": test_coherence();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
