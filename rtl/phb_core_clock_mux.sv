@@ -62,7 +62,7 @@ module phb_core_clock_mux (
 
   // Both enables high can only follow a change of sel_slow before the previous switch has
   // ended, which the rate sequencer never makes; it would give short phases at core_clk.
-  assert property (@(negedge dfi_fast) !(en_fast_q && en_slow_q));
+  assert property (@(negedge dfi_fast) disable iff (!fast_rst_n || !slow_rst_n) !(en_fast_q && en_slow_q));
 
   // NAND-NAND select
   assign fast_pass = en_fast_q && !scan_mode;

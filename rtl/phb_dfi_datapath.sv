@@ -255,6 +255,6 @@ module phb_dfi_datapath
   assign dfi_rddata_en_p1 = rddata_en_q;
 
   // The PHY returns both phases together, and only for reads that were issued
-  assert property (@(posedge clk) (rdvalid_p0_q == rdvalid_p1_q) && (!rdvalid_p0_q || reads_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) (rdvalid_p0_q == rdvalid_p1_q) && (!rdvalid_p0_q || reads_pending));
 
 endmodule

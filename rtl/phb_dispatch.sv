@@ -1,7 +1,8 @@
 // Command dispatcher between the crossing FIFOs and the two buffers.
 // A read at the command head starts the prefetch buffer in the cycle it becomes visible, with
-// the head itself as the request, and is popped at once; a later command stops that read. A write
-// stays at the head while its data entries pass to the write-combining buffer, up to the last one.
+// the head itself as the request, and is popped at once; a later command stops that read, and a
+// later read replaces it in the same cycle. A write waits for the read to stop, then stays at the
+// head while its data entries pass to the write-combining buffer, up to the last one.
 module phb_dispatch
   import phb_pkg::*;
 (
@@ -57,8 +58,10 @@ module phb_dispatch
   assign command_tag = cmd_data[CMD_W-1 -: TAG_W];
   assign command_read = cmd_data[HA_W];
 
-  // reads
-  assign rd_start = command_valid && command_read && !rd_busy;
+  // A new read does not wait for the previous stream to drain, because that stop costs three
+  // cycles that the hit latency does not have. Words still in flight keep their old tag and
+  // the front end drops them.
+  assign rd_start = command_valid && command_read;
   assign rd_addr = cmd_data[HA_W-1:0];
   assign rd_burst_len = cmd_data[HA_W+2:HA_W+1];
   assign rd_linear = cmd_data[HA_W+3];

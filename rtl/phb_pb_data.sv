@@ -211,8 +211,8 @@ module phb_pb_data
   // Between a read and its capture the bank sees no clock edge. Fill words alternate
   // between the banks, so a skid register is always empty again when its next word comes.
   for (genvar b = 0; b < 2; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (scan_en) !(bank_held[b] && bank_enable[b]));
-    assert property (@(posedge clk) !(fill_for_bank[b] && skid_valid[b]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(bank_held[b] && bank_enable[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(fill_for_bank[b] && skid_valid[b]));
   end
 
 endmodule

@@ -50,7 +50,9 @@ module phb_pb_stream
   assign word_next = (read_word & ~wrap_mask) | ((read_word + 4'd1) & wrap_mask);
   assign crossing = stream_active && linear && read_word == 4'd15;
   assign stream_sector = read_word[3:1];
-  assign read_request = stream_active && sector_valid;
+  // No read is issued in a stop cycle. The slot it would take in the read-return FIFO is
+  // usually the one the front end has just freed for the next read.
+  assign read_request = stream_active && sector_valid && !rd_stop;
   assign rd_busy = stream_active || read_in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -248,6 +248,6 @@ module phb_prefetch_buffer
     end
   end
 
-  assert property (@(posedge clk) !(rret_push && rret_full));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rret_push && rret_full));
 
 endmodule

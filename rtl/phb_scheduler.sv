@@ -411,6 +411,6 @@ module phb_scheduler
   assign sched_busy = busy;
 
   // Refresh and power-down entry need CKE high. The control never asks for them in power-down or self-refresh.
-  assert property (@(posedge clk) !maint_take || cke || (maint_op == MAINT_PD_EXIT) || (maint_op == MAINT_SR_EXIT));
+  assert property (@(posedge clk) disable iff (!rst_n) !maint_take || cke || (maint_op == MAINT_PD_EXIT) || (maint_op == MAINT_SR_EXIT));
 
 endmodule

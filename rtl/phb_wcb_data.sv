@@ -172,9 +172,9 @@ module phb_wcb_data
   assign unused_mask_dout = mask_dout[31:16];
 
   // The macro clock must stay still from a read to its capture, or dout is lost.
-  assert property (@(posedge low_clock) !data_read_done_q);
-  assert property (@(posedge high_clock) !data_read_done_q);
-  assert property (@(posedge mask_clock) !mask_read_done_q);
+  assert property (@(posedge low_clock) disable iff (!rst_n) !data_read_done_q);
+  assert property (@(posedge high_clock) disable iff (!rst_n) !data_read_done_q);
+  assert property (@(posedge mask_clock) disable iff (!rst_n) !mask_read_done_q);
 
   // drain register
   always_ff @(posedge clk) begin
