@@ -84,7 +84,14 @@ module phb_hb_write_pack
     end else if (word_valid) begin
       address <= address_next;
       pack_address <= address[HA_W-1:2];
-      pack_data[16*lane +: 16] <= word_data;
+      // A case on the lane, not a variable part-select, because Yosys writes that select back
+      // with a negative base that Verilator reads as out of range, which breaks the mutant runs.
+      case (lane)
+        2'd0: pack_data[15:0] <= word_data;
+        2'd1: pack_data[31:16] <= word_data;
+        2'd2: pack_data[47:32] <= word_data;
+        default: pack_data[63:48] <= word_data;
+      endcase
       if (word_push) begin
         pack_be <= lane_be;
       end else begin
