@@ -1,1 +1,2 @@
 include scripts/sim.mk
+include scripts/timing.mk

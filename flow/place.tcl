@@ -1,0 +1,109 @@
+# Placement: timing-driven global placement with scan stitching, then repair and
+# detailed placement. PLACE_STEP selects global or detail, and CI stops after global.
+
+set flow_dir $::env(FLOW_DIR)
+set step $::env(PLACE_STEP)
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/libraries.tcl
+
+# Every repair of a net with thousands of loads (scan enable, resets) reduces its whole
+# Steiner tree again, which stalls timing-driven placement. Such a net is split first
+# into a tree of buffers over square tiles of the initial placement, which repair then
+# sizes.
+proc split_net {net tile} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set level 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  while {[llength $loads] > 32} {
+    set groups {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+    }
+    set loads {}
+    dict for {key members} $groups {
+      set name "[$net getName]_tree${level}_[join $key _]"
+      set inst [odb::dbInst_create $block $buffer $name]
+      set branch [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] member_x member_y
+        incr x $member_x
+        incr y $member_y
+        $iterm connect $branch
+      }
+      $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm X] connect $branch
+      [$inst findITerm A] connect $net
+      lappend loads [$inst findITerm A]
+    }
+    set tile [expr {$tile * 4}]
+    incr level
+  }
+}
+
+if {$step eq "global"} {
+  read_db $flow_dir/2_3_pdn.odb
+} else {
+  read_db $flow_dir/3_1_global.odb
+}
+source flow/cell_setup.tcl
+read_constraints {constraints/fast.sdc flow/scan_free.sdc}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if {$step eq "global"} {
+  # initial placement
+  global_placement -skip_nesterov_place -density $place_density
+
+  # wide nets
+  set tile [expr {int($wide_net_tile * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach net [[ord::get_db_block] getNets] {
+    set loads [llength [$net getITerms]]
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} {
+        set clock 1
+        break
+      }
+    }
+    if {![$net isSpecial] && !$clock && $loads > $wide_net_loads} {
+      puts "Splitting [$net getName] with $loads pins"
+      split_net $net $tile
+    }
+  }
+
+  # timing-driven placement
+  global_placement -timing_driven -skip_initial_place -density $place_density
+
+  # scan chains
+  source flow/stitch.tcl
+  check_constrained
+  check_macros
+  write_db $flow_dir/3_1_global.odb
+} else {
+  # port buffers and electrical repair
+  estimate_parasitics -placement
+  buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+  repair_design
+  global_connect
+
+  # detailed placement
+  detailed_placement
+  check_placement -verbose
+  check_constrained
+  check_macros
+  check_supplies
+  write_db $flow_dir/3_2_detail.odb
+}

@@ -1,0 +1,83 @@
+# Routing: global route with repair and antenna diodes, detailed route, fill
+
+set flow_dir $::env(FLOW_DIR)
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/libraries.tcl
+read_db $flow_dir/4_cts.odb
+source flow/cell_setup.tcl
+set ::clock_tree_built 1
+set constraints {constraints/fast.sdc flow/scan_free.sdc}
+read_constraints $constraints
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file mkdir $flow_dir/reports
+
+# layers
+# Signals stay on met1 to met4, where met4 also carries the grid's straps. met1 and met2
+# lose most of their tracks to the rails and to pin access next to the SRAMs, so their
+# capacity is cut further than the kit's flat 0.2.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# repair with global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+write_guides $flow_dir/5_1_route.guide
+write_db $flow_dir/5_1_global.odb
+
+# detailed route
+detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+  -droute_end_iter 64 -verbose 1
+
+# A diode added after detailed routing needs its net routed again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+# The database and DEF are written before any extraction, which drops the router's patches.
+write_db $flow_dir/5_route.odb
+write_def $flow_dir/5_route.def
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+read_spef $flow_dir/5_route.spef
+report_worst_slack -max
+report_tns
+report_worst_slack -min

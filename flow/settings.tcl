@@ -1,0 +1,56 @@
+# Floorplan, grid, scan and placement settings, read by the flow and by the floorplan check
+
+# floorplan
+# Utilization counts the synthesized cells and the macros over the core.
+set core_utilization 0.46
+set core_aspect 1.6
+set core_margin 10.0
+
+# macro rows
+# Each row is listed from the east corner. Port 0 faces the central channel, so the
+# north row stands upright and the south row is mirrored about the x axis.
+set macro_rows {
+  north {orientation R0 macros {*u_p0.u_macro *u_p1.u_macro *u_w0.u_macro *u_mask.u_macro}}
+  south {orientation MX macros {*u_p2.u_macro *u_p3.u_macro *u_w1.u_macro}}
+}
+set macro_east_inset 60.0
+set macro_spacing 60.0
+set macro_halo 5.0
+
+# pins
+# Each group keeps to one die edge, between the given fractions of that edge measured
+# from its south or west end.
+set pin_groups {
+  hb   {edge west  from 0.35 to 0.65 ports {hb_*}}
+  dfi  {edge east  from 0.30 to 0.70 ports {dfi_*}}
+  ring {edge south from 0.02 to 0.10 ports {ring_*}}
+  scan {edge south from 0.11 to 0.19 ports {scan_*}}
+}
+set pin_horizontal_layer met3
+set pin_vertical_layer met2
+
+# power grid
+set rail_layer met1
+set strap_layers {met4 met5}
+set supply_pin_layer met5
+
+# scan
+# Every flop is scanned but the core clock mux's enable and reset synchronizer flops,
+# which run on the PHY clocks. Chains stay within one clock tree.
+set scan_exclude {u_clocks.u_core_mux.*}
+set scan_enable_port scan_en
+set scan_chains {
+  core {clock core count 6}
+  hb   {clock hb_ck count 1}
+  ring {clock ring_ck count 1}
+}
+set scan_stripe 50.0
+
+# placement
+set place_density 0.50
+set wide_net_loads 500
+set wide_net_tile 120.0
+
+# routing
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
