@@ -97,6 +97,9 @@ module phb_tb_phy (
   realtime fill_end_ns [int];
   realtime fill_start_ns [int];
   realtime refresh_times [$];
+  realtime power_down_ns = 0;
+  realtime sector_write_ns [int];
+  realtime sector_read_ns [int];
   int fill_log_line [$];
   realtime fill_log_start [$];
   realtime fill_log_end [$];
@@ -345,6 +348,7 @@ module phb_tb_phy (
           fail($sformatf("%s with cke falling", name));
         in_power_down = 1;
         power_downs++;
+        power_down_ns = $realtime;
         return;
       end
       if (!dfi_init_complete)
@@ -415,10 +419,12 @@ module phb_tb_phy (
           if (cycle - last_write_end < T_WTR)
             fail($sformatf("RD %0d cycles after write data, tWTR is %0d", cycle - last_write_end, T_WTR));
           read_at[bank] = cycle;
+          sector_read_ns[int'(host_address(bank, dfi_address_p0[9:0]) >> 3)] = $realtime;
           schedule_read(host_address(bank, dfi_address_p0[9:0]));
         end else begin
           write_end[bank] = cycle + 3;
           last_write_end = cycle + 3;
+          sector_write_ns[int'(host_address(bank, dfi_address_p0[9:0]) >> 3)] = $realtime;
           schedule_write(host_address(bank, dfi_address_p0[9:0]));
         end
       end

@@ -256,6 +256,9 @@ module pollucite_hbb_tb;
   localparam logic [3:0] CONFIG_DEFAULT = 4'b1100;
   localparam logic [3:0] CONFIG_SLOW = 4'b1101;
 
+  // A refresh in idle may wait for power-down exit and the precharge, a few core cycles
+  localparam realtime REFRESH_SLACK_NS = 120.0;
+
   // run settings
   string test_name = "workload";
   int seed = 1;
@@ -345,6 +348,52 @@ module pollucite_hbb_tb;
 
   task automatic write_line(int line);
     write_memory(line_address(line, 0), 64, 1'b1);
+  endtask
+
+  // A read whose first sector is known to be in the buffer while the rest of its line may still be filling
+  task automatic read_on_time(logic [25:0] ha, int count, bit linear = 0);
+    int seen;
+    int first;
+    bit gapped;
+    bit interrupted;
+    u_host.read(1'b0, linear, {6'd0, ha}, count, read_timeout, gap_edges(), seen, first, gapped, interrupted);
+    if (interrupted)
+      return;
+    if (seen < count)
+      fail($sformatf("read of %0d words at HA %07h got %0d before the time-out", count, ha, seen));
+    else if (first != 14)
+      fail($sformatf("read at HA %07h with its sector in the buffer: first word in cycle %0d, expected 14", ha,
+                     first));
+    hits_checked++;
+  endtask
+
+  // DRAM fills of one line logged since a given fill
+  function automatic int fills_of(int line, int from);
+    int count;
+    count = 0;
+    for (int i = from; i < u_phy.fill_log_line.size(); i++)
+      if (u_phy.fill_log_line[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit refresh_between(realtime from, realtime to);
+    foreach (u_phy.refresh_times[i])
+      if (u_phy.refresh_times[i] >= from && u_phy.refresh_times[i] <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  // wait until lead ns before a refresh falls due
+  task automatic wait_refresh_lead(realtime lead);
+    int refreshes;
+    realtime next_refresh;
+    refreshes = u_phy.refreshes;
+    while (u_phy.refreshes == refreshes)
+      u_host.cycles(1);
+    next_refresh = u_phy.refresh_times[$] + 7800.0;
+    while ($realtime < next_refresh - lead)
+      u_host.cycles(1);
   endtask
 
   task automatic read_register(logic [31:0] ra, int count, output logic [15:0] data);
@@ -514,6 +563,7 @@ module pollucite_hbb_tb;
     int line_b;
     int refreshes;
     int power_downs;
+    realtime read_end;
     line_a = line_at(5, 2, 3);
     line_b = line_at(5, 6, 9);
     boot();
@@ -540,6 +590,29 @@ module pollucite_hbb_tb;
     idle(5000.0);
     write_memory(line_address(line_a, 62), 4, 1'b1);
     read_memory(line_address(line_a, 60), 8, 1'b1);
+
+    // A wrapped burst stopped after two words would stream for ever if the host going idle did not stop it.
+    // Power-down then shows that every busy flag has fallen, and refresh must keep its interval without host work.
+    idle(400.0);
+    read_memory(line_address(line_a, 21), 2, 1'b0, 1'b1);
+    read_end = $realtime;
+    power_downs = u_phy.power_downs;
+    while (u_phy.power_downs == power_downs && $realtime - read_end < 2000.0)
+      u_host.cycles(1);
+    if (u_phy.power_downs == power_downs)
+      fail("DRAM not in power-down 2 us after a stopped read burst");
+    else
+      note($sformatf("idle: power-down %0.0f ns after the stopped read", u_phy.power_down_ns - read_end));
+    refreshes = u_phy.refreshes;
+    idle(4 * 7800.0);
+    if (u_phy.refreshes - refreshes < 3)
+      fail($sformatf("%0d refreshes in four intervals of idle", u_phy.refreshes - refreshes));
+    for (int i = u_phy.refresh_times.size() - (u_phy.refreshes - refreshes) + 1; i < u_phy.refresh_times.size(); i++)
+      if (u_phy.refresh_times[i] - u_phy.refresh_times[i - 1] > 7800.0 + REFRESH_SLACK_NS)
+        fail($sformatf("idle refresh interval %0.1f ns, tREFI is 7800 ns",
+                       u_phy.refresh_times[i] - u_phy.refresh_times[i - 1]));
+    if (!u_phy.in_power_down)
+      fail("DRAM not back in power-down after the idle refreshes");
     settle_status(0, 0);
   endtask
 
@@ -595,6 +668,64 @@ module pollucite_hbb_tb;
     end
     set_burst(2'b00);
     read_memory(line_address(lines[2], 33), 70);
+
+    // One-word reads leave the read-return FIFO full of words with the old tag, and the next hit still
+    // takes its first word in cycle 14
+    idle(600.0);
+    for (int i = 0; i < 8; i++) begin
+      read_memory(line_address(lines[i % 3], 8 * i + 3), 1, 1'b0, 1'b1);
+      read_memory(line_address(lines[(i + 1) % 3], 61 - 4 * i), 16, i[0], 1'b1);
+    end
+
+    // A miss on word 0 stopped once the critical sector is in, then a re-read of word 0 while the other
+    // sectors still arrive. The re-read meets fill words in both banks.
+    for (int i = 0; i < 4; i++) begin
+      int line;
+      line = line_at(12, 2, i);
+      read_memory(line_address(line, 0), 1 + 2 * i);
+      read_on_time(line_address(line, 0), 8);
+      read_memory(line_address(line, 0), 64);
+    end
+
+    // A miss abandoned at once, then a linear read of the same line that follows its fill through the skid
+    // registers and crosses into the next line, a new miss, as the last fill words arrive
+    for (int i = 0; i < 12; i++) begin
+      int line;
+      line = line_at(16 + i, 5, 4);
+      read_memory(line_address(line, 8), 0);
+      read_memory(line_address(line, 8 + 4 * i), 64 - 4 * i, 1'b1);
+      read_memory(line_address(line, 0), 64);
+      read_memory(line_address(line + 1, 0), 64);
+    end
+
+    // Two misses abandoned behind a running fill. The second replaces the first before it starts, so the
+    // first line must be released and miss again.
+    for (int i = 0; i < 4; i++) begin
+      int line;
+      line = line_at(30 + i, 1, 4);
+      read_memory(line_address(line, 0), 0);
+      read_memory(line_address(line + 1, 8 * i), 0);
+      read_memory(line_address(line + 2, 5 + i), 0);
+      read_memory(line_address(line + 1, 0), 64);
+      read_memory(line_address(line + 2, 0), 64);
+    end
+
+    // A linear miss of X abandoned at once, then a linear read of a resident line L that waits at its last
+    // word with the read-return FIFO full as the prefetch of X+1 falls due. The crossing into L+1 owns the
+    // lookup, so the prefetch must wait.
+    for (int i = 0; i < 16; i++) begin
+      int line;
+      int other;
+      line = line_at(34 + i, 2, 8);
+      other = line_at(50 + i, 3, 8);
+      read_memory(line_address(other, 0), 64);
+      idle(400.0);
+      read_memory(line_address(line, 0), 0, 1'b1);
+      u_host.cycles(6 + i);
+      read_memory(line_address(other, 28), 64, 1'b1);
+      read_memory(line_address(line + 1, 0), 64);
+      read_memory(line_address(other + 1, 0), 64);
+    end
   endtask
 
   // R2: one-word writes with a stride of one line at the full host rate, read back, no overflow
@@ -840,8 +971,8 @@ module pollucite_hbb_tb;
   // R3: rate changes both ways under traffic, then one that exceeds the write allowance
   task automatic test_rate();
     int changes;
-    for (int i = 0; i < 16; i++)
-      rate_lines.push_back(line_at(50 + i / 8, i % 8, i));
+    for (int i = 0; i < 18; i++)
+      rate_lines.push_back(line_at(50 + i / 8, i % 8, i % 16));
     boot();
     for (int i = 0; i < 4; i++)
       read_memory(line_address(rate_lines[i], 0), 64);
@@ -852,20 +983,35 @@ module pollucite_hbb_tb;
     set_hb_period(20.0);
     expect_status(4'b0000, 4'b0100);
     changes = u_phy.changes_done;
-    u_phy.relock_cycles = 400;
+    u_phy.relock_cycles = 1000;
     fork
       u_ring.write_config(CONFIG_SLOW);
       for (int i = 4; i < 6; i++)
         write_line(rate_lines[i]);
     join
     wait_parked(changes);
+
+    // More than half of the write-combining lines hold the same dirty sector at once, each with other
+    // bytes, so that a mask word kept for one line cannot stand in for another
+    for (int i = 0; i < 22; i++)
+      write_memory(line_address(line_at(56 + i / 8, i % 8, 3), (5 * i) % 8), 1, 1'b0, 1'b1);
     write_memory(line_address(rate_lines[4], 1), 1);
     write_memory(line_address(rate_lines[5], 2), 1);
     write_memory(line_address(rate_lines[4], 3), 1, 1'b0, 1'b1);
     write_memory(line_address(rate_lines[5], 0), 2, 1'b0, 1'b1);
     write_memory(line_address(rate_lines[4], 2), 1);
+
+    // While the DRAM is parked a miss of a dirty line waits for its flush, and a miss of a clean line waits
+    // with its fill request raised. A write to each line then invalidates the waiting fill.
+    write_memory(line_address(rate_lines[17], 20), 1);
+    read_memory(line_address(rate_lines[17], 16), 0);
+    write_memory(line_address(rate_lines[17], 21), 1);
+    read_memory(line_address(rate_lines[16], 9), 0);
+    write_memory(line_address(rate_lines[16], 9), 2);
     u_phy.relock_cycles = 40;
     wait_rate(1, 1, 60000.0);
+    read_memory(line_address(rate_lines[16], 0), 64);
+    read_memory(line_address(rate_lines[17], 0), 64);
     if (u_phy.changes_done != changes + 1 || !u_phy.slow)
       fail("PHY did not see one change to the slow rate");
     settle_status(1, 0);
@@ -881,6 +1027,28 @@ module pollucite_hbb_tb;
     settle_status(0, 0);
     repeat (12)
       rate_traffic();
+
+    // The rate is set to slow and straight back to fast while dirty lines still drain. The block may make
+    // both changes or none, but it never asks the PHY for the rate it already runs at.
+    set_hb_period(20.0);
+    expect_status(4'b0000, 4'b0000);
+    changes = u_phy.changes_done;
+    fork
+      begin
+        u_ring.write_config(CONFIG_SLOW);
+        u_ring.write_config(CONFIG_DEFAULT);
+      end
+      for (int i = 6; i < 8; i++)
+        write_line(rate_lines[i]);
+    join
+    wait_rate(0, 0, 60000.0);
+    if (u_phy.slow || (u_phy.changes_done - changes) % 2 != 0)
+      fail($sformatf("rate set to slow and back: PHY made %0d changes and is %s", u_phy.changes_done - changes,
+                     u_phy.slow ? "slow" : "fast"));
+    else
+      note($sformatf("rate: slow and back while draining gave %0d PHY changes", u_phy.changes_done - changes));
+    set_hb_period(fast_period);
+    settle_status(0, 0);
 
     // The PHY holds the swap long enough for the host to write more new lines than the block can take
     set_hb_period(20.0);
@@ -980,6 +1148,8 @@ module pollucite_hbb_tb;
     realtime write_done;
     realtime next_refresh;
     int refreshes;
+    int cancelled;
+    int behind;
     line_a = line_at(80, 2, 0);
     line_b = line_at(80, 2, 1);
     boot();
@@ -1041,6 +1211,75 @@ module pollucite_hbb_tb;
                    reached));
     if (reached == 0)
       fail("coherence: no attempt placed the refresh between the fill of L and the write to L+1");
+
+    // A read of L abandoned before it is dispatched, then a write to L while its fill is requested or in
+    // flight. The fill must set no valid bit, so the next read of L returns the new words.
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int line;
+      line = line_at(120 + attempt, 6, 3);
+      read_memory(line_address(line, 40), 0);
+      write_memory(line_address(line, 36 + 4 * attempt), 3);
+      read_memory(line_address(line, 32), 64);
+    end
+
+    // A write, then at once a read miss of the same sector. The fill must read the sector after its drain.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int line;
+      int sector;
+      line = line_at(126, 7, attempt);
+      sector = int'(line_address(line, 13 + 16 * attempt) >> 3);
+      write_memory(line_address(line, 13 + 16 * attempt), 1 + attempt);
+      read_memory(line_address(line, 12 + 16 * attempt), 8);
+      if (!u_phy.sector_write_ns.exists(sector) || !u_phy.sector_read_ns.exists(sector))
+        fail($sformatf("coherence: sector %06h was not both drained and filled", sector));
+      else if (u_phy.sector_read_ns[sector] < u_phy.sector_write_ns[sector])
+        fail($sformatf("coherence: fill read sector %06h at %0.1f ns, before its drain at %0.1f ns", sector,
+                       u_phy.sector_read_ns[sector], u_phy.sector_write_ns[sector]));
+    end
+
+    // A linear read of L abandoned at once, then a whole-line write of L+1. The next-line prefetch of L+1
+    // starts while the write is under way, so its flush waits for dirty sectors and a later word of the same
+    // write cancels it. Either way the read of L+1 must return the written line.
+    cancelled = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int line;
+      int first_fill;
+      line = line_at(130 + attempt, 2, 6);
+      first_fill = u_phy.fill_log_line.size();
+      read_memory(line_address(line, 56 + attempt), 0, 1'b1);
+      write_memory(line_address(line + 1, 0), 64 - 8 * attempt, 1'b1);
+      if (fills_of(line + 1, first_fill) == 0)
+        cancelled++;
+      read_memory(line_address(line + 1, 0), 64);
+    end
+    note($sformatf("coherence: the write cancelled the prefetch of L+1 before its request in %0d of 6 attempts",
+                   cancelled));
+    if (cancelled == 0)
+      fail("coherence: no write cancelled the prefetch of L+1 before its request");
+
+    // A read miss held behind a refresh and abandoned, then three writes and a read of a resident line.
+    // The fourth transaction reuses the read's tag, so no word of the abandoned read may reach it.
+    behind = 0;
+    read_memory(line_address(line_b, 0), 64);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int line;
+      int first_fill;
+      realtime start;
+      line = line_at(140 + attempt, 3, 9);
+      wait_refresh_lead(60.0 + 30.0 * attempt);
+      first_fill = u_phy.fill_log_line.size();
+      start = $realtime;
+      read_memory(line_address(line, 17), 0);
+      for (int i = 0; i < 3; i++)
+        write_memory(line_address(line + 1 + i, 5 * i), 1);
+      read_memory(line_address(line_b, 8 * attempt), 16, 1'b0, 1'b1);
+      if (first_fill < u_phy.fill_log_line.size() && refresh_between(start, u_phy.fill_log_start[first_fill]))
+        behind++;
+      read_memory(line_address(line, 0), 64);
+    end
+    note($sformatf("coherence: the abandoned miss waited behind a refresh in %0d of 6 attempts", behind));
+    if (behind == 0)
+      fail("coherence: no abandoned miss waited behind a refresh");
   endtask
 
   // mixed seeded traffic over more lines than the prefetch buffer holds
