@@ -1,10 +1,11 @@
 // Asynchronous FIFO with storage in flops. Each side keeps a binary pointer and a Gray copy
 // in its own flops, and only the Gray copy crosses, through two-flop synchronizers.
-// The head entry is read straight from storage with no output register, because the
-// read-hit path has no cycle to spare. A side in reset reads full (writer) or empty (reader).
+// The head entry is read from storage, either straight or through a reader-side register
+// that costs no cycle (REGISTERED_HEAD). A side in reset reads full (writer) or empty (reader).
 module phb_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit REGISTERED_HEAD = 1'b0
 ) (
   input  logic             wclk,
   input  logic             wsync_clk,
@@ -41,6 +42,7 @@ module phb_async_fifo #(
   logic [PTR_W-1:0] rptr_bin;
   logic [PTR_W-1:0] rptr_gray;
   logic [PTR_W-1:0] rptr_bin_next;
+  logic [PTR_W-1:0] rptr_bin_step;
   logic [PTR_W-1:0] wptr_gray_sync;
   logic             r_accept;
 
@@ -89,8 +91,8 @@ module phb_async_fifo #(
   // read side
   assign r_empty = !r_ready || (rptr_gray == wptr_gray_sync);
   assign r_accept = r_pop && !r_empty;
-  assign rptr_bin_next = rptr_bin + PTR_W'(r_accept);
-  assign r_data = storage[rptr_bin[ADDR_W-1:0]];
+  assign rptr_bin_step = rptr_bin + PTR_W'(1);
+  assign rptr_bin_next = r_accept ? rptr_bin_step : rptr_bin;
 
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
@@ -102,6 +104,28 @@ module phb_async_fifo #(
       rptr_bin <= rptr_bin_next;
       rptr_gray <= rptr_bin_next ^ (rptr_bin_next >> 1);
     end
+  end
+
+  // head entry
+  if (REGISTERED_HEAD) begin : gen_head_register
+    logic [WIDTH-1:0] head;
+
+    // Loaded at every edge with the entry after this edge's pop, so a word's crossing path
+    // ends here. A word is written no later than the reader edge whose first synchronizer
+    // stage takes its pointer, and it is visible one edge after that, when this register has
+    // already loaded it. This holds only while rsync_clk is rclk itself. While the FIFO
+    // reads empty the register may catch a word being written, and it loads again in time.
+    always_ff @(posedge rclk) begin
+      if (r_accept) begin
+        head <= storage[rptr_bin_step[ADDR_W-1:0]];
+      end else begin
+        head <= storage[rptr_bin[ADDR_W-1:0]];
+      end
+    end
+
+    assign r_data = head;
+  end else begin : gen_head_direct
+    assign r_data = storage[rptr_bin[ADDR_W-1:0]];
   end
 
   for (genvar i = 0; i < PTR_W; i++) begin : gen_wptr_sync

@@ -10,15 +10,15 @@ module phb_pb_fill
   input  logic              rst_n,
   input  logic              prefetch_enable,
   input  logic              demand_miss,
-  input  logic [LINE_W-1:0] demand_line,
-  input  logic [5:0]        demand_index,
+  input  logic              prefetch_miss,
+  input  logic [LINE_W-1:0] miss_line,
+  input  logic [5:0]        miss_index,
   input  logic [2:0]        demand_sector,
   input  logic              demand_prefetch,
+  input  logic              miss_pending,
   output logic              prefetch_request,
   output logic [LINE_W-1:0] prefetch_line,
   input  logic              prefetch_grant,
-  input  logic              lookup_hit,
-  input  logic [5:0]        victim_index,
   input  logic              inv_pending,
   input  logic [LINE_W-1:0] inv_pending_line,
   output logic              fill_busy,
@@ -68,7 +68,6 @@ module phb_pb_fill
   logic              inv_engine;
   logic              launch_demand;
   logic              prefetch_commit;
-  logic              launch_prefetch;
   logic              fill_done;
 
   // invalidation against the queued and active fill
@@ -76,10 +75,12 @@ module phb_pb_fill
   assign inv_engine = inv_pending && state != IDLE && engine_line == inv_pending_line;
 
   // next fill
+  // Misses are applied one cycle after their lookup. A prefetch lookup waits while any miss
+  // is pending, so that a demand miss is queued ahead of it and a prefetch miss always finds
+  // the engine idle.
   assign launch_demand = state == IDLE && queued_valid && !inv_queued;
-  assign prefetch_request = state == IDLE && !queued_valid && prefetch_valid;
+  assign prefetch_request = state == IDLE && !queued_valid && !miss_pending && prefetch_valid;
   assign prefetch_commit = prefetch_request && prefetch_grant;
-  assign launch_prefetch = prefetch_commit && !lookup_hit;
 
   // A new demand miss replaces a queued one that has not started, and frees its line.
   assign release_valid = demand_miss && queued_valid && !launch_demand;
@@ -121,10 +122,10 @@ module phb_pb_fill
             engine_sector <= queued_sector;
             engine_prefetch <= queued_prefetch;
             stale <= 1'b0;
-          end else if (launch_prefetch) begin
+          end else if (prefetch_miss) begin
             state <= FLUSH;
-            fill_index <= victim_index;
-            engine_line <= prefetch_line;
+            fill_index <= miss_index;
+            engine_line <= miss_line;
             engine_sector <= 3'd0;
             engine_prefetch <= 1'b0;
             stale <= 1'b0;
@@ -176,8 +177,8 @@ module phb_pb_fill
     end else begin
       if (demand_miss) begin
         queued_valid <= 1'b1;
-        queued_index <= demand_index;
-        queued_line <= demand_line;
+        queued_index <= miss_index;
+        queued_line <= miss_line;
         queued_sector <= demand_sector;
         queued_prefetch <= demand_prefetch;
       end else if (launch_demand || inv_queued) begin
@@ -199,5 +200,7 @@ module phb_pb_fill
   assign fill_req_line = engine_line;
   assign fill_req_sector = engine_sector;
   assign fill_pending = fill_busy || queued_valid || prefetch_valid;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(prefetch_miss && (state != IDLE || queued_valid)));
 
 endmodule

@@ -34,6 +34,7 @@ module phb_pb_stream
 
   logic [3:0] wrap_mask;
   logic       linear;
+  logic       last_word;
   logic [3:0] word_next;
   logic [3:0] start_mask;
 
@@ -48,7 +49,9 @@ module phb_pb_stream
   end
 
   assign word_next = (read_word & ~wrap_mask) | ((read_word + 4'd1) & wrap_mask);
-  assign crossing = stream_active && linear && read_word == 4'd15;
+  // last_word follows read_word == 15 as a flop, because crossing selects the lookup key
+  // ahead of the 64-line compare.
+  assign crossing = stream_active && linear && last_word;
   assign stream_sector = read_word[3:1];
   // No read is issued in a stop cycle. The slot it would take in the read-return FIFO is
   // usually the one the front end has just freed for the next read.
@@ -61,6 +64,7 @@ module phb_pb_stream
       stream_index <= '0;
       next_line <= '0;
       read_word <= '0;
+      last_word <= 1'b0;
       wrap_mask <= '0;
       linear <= 1'b0;
       read_tag <= '0;
@@ -71,6 +75,7 @@ module phb_pb_stream
       stream_index <= lookup_hit ? lookup_index : victim_index;
       next_line <= start_line + LINE_W'(1);
       read_word <= start_word;
+      last_word <= start_word == 4'd15;
       wrap_mask <= rd_linear ? 4'b1111 : start_mask;
       linear <= rd_linear;
       read_tag <= rd_tag;
@@ -78,6 +83,7 @@ module phb_pb_stream
       stream_active <= 1'b0;
     end else if (read_grant) begin
       read_word <= word_next;
+      last_word <= word_next == 4'd15;
       if (crossing) begin
         stream_index <= lookup_hit ? lookup_index : victim_index;
         next_line <= next_line + LINE_W'(1);

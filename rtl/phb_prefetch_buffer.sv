@@ -3,6 +3,8 @@
 // streams the burst into the read-return FIFO and fills a missing line from DRAM, critical
 // sector first, after the write-combining buffer has flushed it. One compare port serves
 // the read start, a linear read crossing into the next line and the next-line prefetch.
+// A hit is registered at the end of the lookup cycle, and a miss takes its line and queues
+// its fill one cycle later.
 module phb_prefetch_buffer
   import phb_pkg::*;
 #(
@@ -50,6 +52,14 @@ module phb_prefetch_buffer
   logic              lookup_hit;
   logic [5:0]        lookup_index;
   logic [5:0]        victim_index;
+  logic              demand_lookup;
+  logic              miss_pending;
+  logic              allocate_valid;
+  logic [LINE_W-1:0] allocate_line;
+  logic [5:0]        allocate_index;
+  logic              miss_demand;
+  logic [2:0]        miss_sector;
+  logic              miss_prefetch;
 
   logic              crossing;
   logic              crossing_commit;
@@ -65,6 +75,7 @@ module phb_prefetch_buffer
   logic              read_in_flight;
 
   logic              demand_miss;
+  logic              prefetch_miss;
   logic [2:0]        demand_sector;
   logic              demand_prefetch;
   logic              prefetch_request;
@@ -94,9 +105,7 @@ module phb_prefetch_buffer
       inv_pending_line <= '0;
     end else begin
       inv_pending <= inv_valid;
-      if (inv_valid) begin
-        inv_pending_line <= inv_line;
-      end
+      inv_pending_line <= inv_line;
     end
   end
 
@@ -116,10 +125,25 @@ module phb_prefetch_buffer
   assign prefetch_grant = !rd_start && !crossing;
   assign lookup_commit = rd_start || crossing_commit || (prefetch_request && prefetch_grant);
 
-  // demand misses
-  assign demand_miss = (rd_start || crossing_commit) && !lookup_hit;
+  // misses, applied in the next cycle
+  assign demand_lookup = rd_start || crossing_commit;
   assign demand_sector = rd_start ? rd_addr[5:3] : 3'd0;
   assign demand_prefetch = prefetch_enable && (rd_start ? rd_linear : 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_demand <= 1'b0;
+      miss_sector <= '0;
+      miss_prefetch <= 1'b0;
+    end else begin
+      miss_demand <= demand_lookup;
+      miss_sector <= demand_sector;
+      miss_prefetch <= demand_prefetch;
+    end
+  end
+
+  assign demand_miss = allocate_valid && miss_demand;
+  assign prefetch_miss = allocate_valid && !miss_demand;
 
   phb_pb_tags #(
     .LINES(PREFETCH_LINES)
@@ -131,6 +155,10 @@ module phb_prefetch_buffer
     .lookup_hit(lookup_hit),
     .lookup_index(lookup_index),
     .victim_index(victim_index),
+    .miss_pending(miss_pending),
+    .allocate_valid(allocate_valid),
+    .allocate_line(allocate_line),
+    .allocate_index(allocate_index),
     .fill_busy(fill_busy),
     .fill_index(fill_index),
     .demand_busy(queued_valid),
@@ -180,15 +208,15 @@ module phb_prefetch_buffer
     .rst_n(rst_n),
     .prefetch_enable(prefetch_enable),
     .demand_miss(demand_miss),
-    .demand_line(lookup_key),
-    .demand_index(victim_index),
-    .demand_sector(demand_sector),
-    .demand_prefetch(demand_prefetch),
+    .prefetch_miss(prefetch_miss),
+    .miss_line(allocate_line),
+    .miss_index(allocate_index),
+    .demand_sector(miss_sector),
+    .demand_prefetch(miss_prefetch),
+    .miss_pending(miss_pending),
     .prefetch_request(prefetch_request),
     .prefetch_line(prefetch_line),
     .prefetch_grant(prefetch_grant),
-    .lookup_hit(lookup_hit),
-    .victim_index(victim_index),
     .inv_pending(inv_pending),
     .inv_pending_line(inv_pending_line),
     .fill_busy(fill_busy),
@@ -238,7 +266,7 @@ module phb_prefetch_buffer
 
   // Busy is registered and covers one cycle past the last change, so every output is
   // already at its quiet value when the branch clock stops.
-  assign work = stream_active || read_in_flight || fill_pending || !fill_path_empty || inv_pending;
+  assign work = stream_active || read_in_flight || fill_pending || !fill_path_empty || inv_pending || miss_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

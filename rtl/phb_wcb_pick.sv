@@ -13,13 +13,23 @@ module phb_wcb_pick #(
   logic [INDEX_W-1:0] upper_index;
   logic [INDEX_W-1:0] any_index;
 
+  // Binary tree over pairs, so the depth grows with the log of WIDTH (a power of two).
   function automatic logic [INDEX_W-1:0] lowest(input logic [WIDTH-1:0] bits);
-    lowest = '0;
-    for (int i = WIDTH - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest = INDEX_W'(i);
+    logic [WIDTH-1:0] node_found;
+    logic [WIDTH-1:0][INDEX_W-1:0] node_index;
+    node_found = bits;
+    node_index = '0;
+    for (int level = 0; level < INDEX_W; level++) begin
+      for (int n = 0; n < (WIDTH >> (level + 1)); n++) begin
+        if (node_found[2 * n]) begin
+          node_index[n] = node_index[2 * n];
+        end else begin
+          node_index[n] = node_index[2 * n + 1] | INDEX_W'(1 << level);
+        end
+        node_found[n] = node_found[2 * n] | node_found[2 * n + 1];
       end
     end
+    lowest = node_index[0];
   endfunction
 
   always_comb begin

@@ -259,7 +259,8 @@ module pollucite_hbb
   // crossing FIFOs
   phb_async_fifo #(
     .WIDTH(CMD_W),
-    .DEPTH(4)
+    .DEPTH(4),
+    .REGISTERED_HEAD(1'b1)
   ) u_cmd_fifo (
     .wclk(hb_clk_fe),
     .wsync_clk(hb_clk_free),
@@ -278,7 +279,8 @@ module pollucite_hbb
 
   phb_async_fifo #(
     .WIDTH(WDAT_W),
-    .DEPTH(16)
+    .DEPTH(16),
+    .REGISTERED_HEAD(1'b1)
   ) u_wdat_fifo (
     .wclk(hb_clk_fe),
     .wsync_clk(hb_clk_free),
