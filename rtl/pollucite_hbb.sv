@@ -2,7 +2,7 @@
 module pollucite_hbb
   import phb_pkg::*;
 #(
-  parameter int PREFETCH_LINES = 64
+  parameter int PREFETCH_LINES = 48
 ) (
   input  logic        hb_ck,
   input  logic        hb_rst_n,
