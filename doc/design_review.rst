@@ -59,7 +59,7 @@ First review
      - At ss the port buffer and trunk, the mux's AND and OR, a test mux and the root gate cost about 2.7 ns before the first branch buffer, and the branches add 1.2 to 1.8 ns. The DFI output budget shrinks to about 1.4 ns.
      - serious
      - One NAND-NAND stage with scan_ck as a third input replaces the mux and the test mux, on both trees. The mux and root gates sit at the sinks' centroid, and the FIFO core sides beside the tags. The DFI budget is derived at ss with the derate (2.47 ns).
-     - tree script on the routed database, both functional modes (not built yet)
+     - tree script on the routed database, both functional modes (not run yet)
    * - R10
      - The macro read was given half a cycle on the strength of a typical-only view, while the kit's 100 C view of a similar OpenRAM macro gives 5.9 to 7.8 ns, more than the 6 ns half cycle.
      - serious
@@ -69,7 +69,7 @@ First review
      - The locked cell count of 76,000 lets synthesis hold twice the estimate.
      - minor
      - None. The figure is a ceiling, because synthesis settings alone move the count by half. The 38,000 placed instances are held by the project's own count and the sizing parameter.
-     -
+     - placed cell count of each flow run (39,678 on the first full-size run)
    * - R12
      - Port-1 tie pins face the core boundary.
      - minor
@@ -108,23 +108,23 @@ The plan with the fixes above was reviewed again, with the ordering models at ha
    * - S1
      - No rule kept the prefetch buffer consistent with newer data in the write-combining buffer. The prefetch of L+1 waits behind a refresh, the host writes two bytes in L+1, and the fill installs the old bytes.
      - serious
-     - Fixed. An accepted write invalidates the resident line and marks a pending fill stale, and a fill waits until the line's dirty sectors have drained.
+     - Fixed. An accepted write invalidates the resident line, cancels a fill that has not raised its request and marks a requested fill stale, and a fill waits until the line's dirty sectors have drained.
      - coherence, ordering model
    * - S2
      - Refresh could not reach the DRAM while the block was idle, because the scheduler branch was gated.
      - serious
      - Fixed. A maintenance request opens the scheduler branch by itself.
-     - idle (refresh intervals checked during a long idle), ordering model
+     - idle (refresh intervals and power-down checked during a long idle), ordering model
    * - S3
      - hb_rst_n during idle left the FIFO pointers out of step, because the core side was gated and could not see the reset.
      - serious
-     - Fixed. The link resets assert asynchronously on both sides, so the FIFOs empty without a clock.
-     - reset_hb (includes a reset while idle)
+     - Fixed. The link resets assert asynchronously on both sides, so both sides of every FIFO empty without a clock.
+     - reset_hb
    * - S4
      - The clock mux's glitch protection was never timed in any mode, because case analysis on the enables removes the clock-gating checks at the NANDs.
      - serious
-     - Rule set: a timing run without case analysis on the enables checks clock-gating setup and hold at both PHY-clock NANDs at ss and ff, and the enable flops are placed beside their NAND.
-     - flow timing run (not built yet)
+     - Fixed. A timing view without case analysis on the mux enables (constraints/mux_gating.sdc) checks clock-gating setup and hold at both PHY-clock NANDs at ss and ff, and the enable flops are placed beside their NANDs.
+     - make mux-gating, figures below, to be run again after the clock tree
    * - S5
      - The rate change could leave self-refresh before the PHY had retrained at the new frequency.
      - serious
@@ -136,7 +136,69 @@ The plan with the fixes above was reviewed again, with the ordering models at ha
      - Settled in the specification. The pad block keeps hb_ck running between transactions, and the minimum chip-select high time is one edge.
      - short_reads (shortest chip-select high time)
 
-Findings of the ordering models
--------------------------------
+The S4 figures come from ``make mux-gating`` on the global-placement database, with the placement estimate for the wires. The enable flops sit 13.3 um (fast) and 27.7 um (slow) from their NANDs.
 
-The models added two faults to the list after the second review. A read that the host abandons at the end of its last transaction kept streaming until the read-return FIFO was full and then held every core branch open, so the DRAM never entered power-down. The fix stops a read also when the synchronized host activity flag falls, and the idle run covers it, since it expects power-down after a read. A fill that ended when its last word arrived could leave that word in a skid register with no fill to write it to. The fill now ends when its last word is in the macro, and the prefetch_pipeline model covers it.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - NAND
+     - Setup, ss (ns)
+     - Hold, ss (ns)
+     - Setup, ff (ns)
+     - Hold, ff (ns)
+   * - dfi_fast (u_nand_fast)
+     - 4.345
+     - 1.152
+     - 5.204
+     - 0.368
+   * - dfi_slow (u_nand_slow)
+     - 9.980
+     - 1.168
+     - 10.840
+     - 0.375
+
+Later findings
+--------------
+
+The models, the bench and the first placed runs found these faults after the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Found by the ordering model. A read that was the host's last transaction never stopped. It streamed until the read-return FIFO was full and then held every core branch open, so the DRAM never entered power-down.
+     - serious
+     - A read also stops when the synchronized host activity flag falls.
+     - idle (a two-word read, then power-down within 2 us), ordering model
+   * - L2
+     - Found by the pipeline model. A fill that ended when its last word arrived could leave that word in a skid register with no fill to write it.
+     - serious
+     - A fill ends only when its last word is in the macro.
+     - prefetch_pipeline model, short_reads (a linear read that follows its fill through the skid registers)
+   * - L3
+     - Found by the short_reads run. A hit after a one-word read came in cycle 15, because the dispatcher waited three core cycles for the stopped stream to drain.
+     - serious
+     - A new read starts at once and replaces the stream (rd_start with rd_stop). The stream issues no macro read in that cycle, and its words in flight keep the old tag and are dropped by the front end.
+     - short_reads (one-word reads, each followed by a hit at cycle 14), prefetch_pipeline model
+   * - L4
+     - Found by the mutant baseline. Yosys writes the write packer's variable part-select back with a negative base, which Verilator reads as out of range, so lanes 1 to 3 of every core word were lost in the runs on the synthesized RTL.
+     - minor
+     - The packer writes each lane through a case on the lane, which both tools read alike.
+     - mutant baseline, every run that writes
+   * - L5
+     - Found by the first placed run at ss. WNS was −6.82 ns in fast mode and −4.99 ns in slow mode, on FIFO storage words that ran through the buffers' compares inside the crossing bound, and on compare-then-pick chains in the write-combining buffer.
+     - serious
+     - Registered heads on the command and write data FIFOs. A miss takes its victim one cycle after the lookup. The write-combining buffer registers its flush compare, picks lines and sectors two cycles ahead and writes an entry one cycle after acceptance. Latency and throughput are unchanged.
+     - all twelve bench runs (hit 14, burst 64, fill 16), prefetch_pipeline model; placed timing to be run again on this RTL
+   * - L6
+     - Found by the pipeline model after L3 and L5. A read replaces a stream whose last macro read is in its hold cycle, a fill word for that bank goes to the skid register, and the new read's first word in that bank then waits for the skid and for the next fill word. The hit's first word is captured six edges after rd_start, which is 142 ns in fast mode at the worst alignment against 140 ns.
+     - serious
+     - Open. Slow mode still fits at 278 ns against 280 ns.
+     - prefetch_pipeline model (bound of five edges fails); no bench run reaches this alignment yet

@@ -292,7 +292,7 @@ The register address is RA = {ca[44:16], ca[2:0]}. Any other address reads 0 and
      - read only
      - [0] rate is slow, [1] rate change in progress, [2] write overflow (sticky), [3] DRAM ready, [15:4] 0
 
-CR1 bits 0, 1 and 3 come from the core through synchronizers. Bit 2 is set in the hb_ck domain when a memory transaction is dropped because the command FIFO or the write data FIFO is full. It is cleared by hb_rst_n and while the ring's clear_overflow bit is 1. A write to CR0 applies to the next transaction.
+CR1 bits 0, 1 and 3 come from the core through synchronizers, and a register read samples CR1 afresh in every cycle. Bit 2 is set in the hb_ck domain when a memory transaction is dropped at edge 1 because the command FIFO is full, or when a memory write starts while the last entry of the previous write still waits for room in the write data FIFO. It is not set while the link is in reset. It is cleared by hb_rst_n and while the ring's clear_overflow bit is 1. CR0[1:0] is written at edge 2 of a register write and applies to the next transaction. Register writes ignore the RWDS masks.
 
 Ring segment
 ~~~~~~~~~~~~
@@ -356,16 +356,18 @@ HyperBus transactions
 
 Edges are rising edges of hb_ck, and cycle k is the interval after edge k, so a registered output set at edge k is seen in cycle k. hb_ck runs between transactions.
 
-* A transaction starts at the first edge that samples hb_cs_n low after an edge that sampled it high, or after the host-side link reset is released. That edge samples CA[47:32], and the next two sample CA[31:16] and CA[15:0]. The edge that samples CA[15:0] is edge 0.
-* The transaction ends at the first edge that samples hb_cs_n high. One such edge is the minimum high time. A transaction that ends before edge 0 is ignored.
-* After hb_rst_n rises, the host keeps hb_cs_n high for two edges, and the third may start a transaction.
+* A transaction starts at the first edge that samples hb_cs_n low after an edge that sampled it high. That edge samples CA[47:32], and the next two sample CA[31:16] and CA[15:0]. The edge that samples CA[15:0] is edge 0.
+* The transaction ends at the first edge that samples hb_cs_n high. One such edge is the minimum high time. A transaction that ends at edge 0 or earlier takes no tag and issues no command, and hb_rwds_oe stays 1 up to the cycle of its ending edge.
 * Every memory transaction takes a new two-bit tag at edge 0.
+* hb_rst_n and dfi_rst_n each reset the link. After either rises, the host keeps hb_cs_n high for the first two hb_ck edges, and the third edge may start a transaction. The front end needs at least one edge with chip select high after the link reset is released before it sees a new start. The host cannot see dfi_rst_n coming, so a transaction that is under way at that point is simply ended by the host, and the rule applies from the release.
 
-Memory read. hb_rwds_oe is 1 from cycle −2 to the cycle of the edge that samples hb_cs_n high, and 0 from the cycle after. hb_dq_oe is 1 from cycle 14 to the same end. In every cycle from 14 on, either hb_rwds_out = 2'b10 and hb_dq_out carries the next word of the burst, or hb_rwds_out = 2'b00 and no word is sent. On a hit the first word is in cycle 14 and each later word follows in the next cycle with no gap. On a miss the strobe is held until the line arrives. hb_dq_out matters only when hb_rwds_out = 2'b10, but it is never unknown after reset. Words start at HA. A wrapped burst wraps within the aligned block of the CR0 burst length and repeats until chip select rises, and a linear burst runs on through the following lines.
+In the tests, the first cycle after a reset is the third rising edge after its release: on hb_ck for hb_rst_n and dfi_rst_n, and on ring_ck for ring_rst_n, where the ring may shift or update.
 
-Memory write. hb_rwds_oe is 1 in cycles −2 to 0 and then 0, and hb_dq_oe stays 0. Data words are sampled at edges 14, 15 and on while hb_cs_n is sampled low, word i at address HA + i (wrapped as for reads), with hb_rwds_in as byte masks. Writes from the host land in memory in the order they were issued.
+Memory read. hb_rwds_oe is 1 from cycle −2 to the cycle of the edge that samples hb_cs_n high, and 0 from the cycle after. hb_dq_oe is 1 from cycle 14 to the same end. hb_rwds_out is 2'b00 during the command-address and the latency, and hb_rwds_out[0] is always 0. In every cycle from 14 on, either hb_rwds_out = 2'b10 and hb_dq_out carries the next word of the burst, or hb_rwds_out = 2'b00 and no word is sent. No word is sent in the cycle of the edge that samples hb_cs_n high. On a hit the first word is in cycle 14 and each later word follows in the next cycle with no gap. On a miss the strobe is held until the line arrives. hb_dq_out matters only when hb_rwds_out = 2'b10, but it resets to 0 and is never unknown. Words start at HA. A wrapped burst wraps within the aligned block of the CR0 burst length and repeats until chip select rises, and a linear burst runs on through the following lines.
 
-Register read. As a memory read, but every word from cycle 14 on, with no gaps, is the value of the addressed register. Register write. The word sampled at edge 1 is written, as the reference describes for configuration writes without latency ("HyperRAM: Using a HyperBus Memory Interface Chip", section "HyperRAM Memory"), and later words are ignored.
+Memory write. hb_rwds_oe is 1 in cycles −2 to 0 and then 0, and hb_dq_oe stays 0. Data words are sampled at edges 14, 15 and on while hb_cs_n is sampled low, word i at address HA + i (wrapped as for reads), with hb_rwds_in as byte masks. Writes from the host land in memory in the order they were issued. A write with no data words writes nothing. The last part of a write is never dropped: if the write data FIFO is full it waits, and a memory write that starts meanwhile is dropped and sets CR1 bit 2, while reads go ahead.
+
+Register read. As a memory read, but every word from cycle 14 on, with no gaps, is the value of the addressed register. Register write. hb_rwds_oe is 1 in cycles −2 to 0, as for a memory write. The word sampled at edge 1 is written, as the reference describes for configuration writes without latency ("HyperRAM: Using a HyperBus Memory Interface Chip", section "HyperRAM Memory"), and later words are ignored.
 
 DFI behaviour
 -------------
@@ -491,13 +493,13 @@ This section gives the outcome wherever two requests can meet on one address or 
 Read after write to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commands are dispatched in host order, and a write's command leaves the command FIFO only after its last data entry has entered the write-combining buffer. A read therefore always sees every earlier write. A write entry accepted by the write-combining buffer invalidates the same line in the prefetch buffer in the same cycle:
+Commands are dispatched in host order, and a write's command leaves the command FIFO only after its last data entry has entered the write-combining buffer. A read therefore always sees every earlier write. A write entry accepted by the write-combining buffer invalidates the same line in the prefetch buffer one cycle later, and a lookup of that line in the cycle between counts as a miss:
 
 * a resident line with no fill is released, so the next read of it misses;
 * a line whose fill has not been requested yet is released and its fill is cancelled;
 * a line whose fill is in flight is marked stale, its words are still written but set no valid bit, and it is released when the fill ends.
 
-A fill of a line starts only after the write-combining buffer reports that the line has no dirty sector and that the drain register holds none of its sectors. The scheduler executes its queue in order, so every drain of the line is written to the DRAM before the fill reads it. For example, with line L+1 being prefetched behind a refresh, a host write of two bytes into L+1 marks that fill stale. A later read of L+1 misses, waits for the stale fill to end, has the two bytes drained, and then fills L+1 with them.
+A fill of a line starts only after the write-combining buffer reports that the line has no dirty sector, that the drain register holds none of its sectors and that no entry for the line waits in its entry register. That report comes one cycle after the request at the earliest. The scheduler executes its queue in order, so every drain of the line is written to the DRAM before the fill reads it. For example, with line L+1 being prefetched behind a refresh, a host write of two bytes into L+1 marks that fill stale. A later read of L+1 misses, waits for the stale fill to end, has the two bytes drained, and then fills L+1 with them.
 
 Write to a line being filled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,17 +509,17 @@ The write is never delayed by the fill. It goes into the write-combining buffer,
 Read of a line being filled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read that finds its line allocated and not stale uses it. The words stream as their sectors become valid, and a sector becomes valid only when both of its words are in the macros. The critical sector of a demand fill arrives first. A hit whose sector is already valid still gives its first word in cycle 14, even when a fill word takes the bank for a cycle. Only one fill is in flight, a demand fill goes before a queued prefetch, and a next-line prefetch (linear reads, prefetch_enable set) starts after the demand fill.
+A read that finds its line allocated and not stale uses it. This includes a line whose miss was looked up in the cycle before and which has not yet taken its victim, so a line is never filled twice. A read of the line being replaced by that miss misses. The words stream as their sectors become valid, and a sector becomes valid only when both of its words are in the macros. The critical sector of a demand fill arrives first. A hit whose sector is already valid still gives its first word in cycle 14, even when a fill word takes the bank for a cycle. Only one fill is in flight, a demand fill goes before a queued prefetch, and a next-line prefetch (linear reads, prefetch_enable set) starts after the demand fill.
 
 Short reads back to back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read stops streaming when the next command reaches the core or when the host has been idle for 8 hb_ck clocks, whichever is first. Words already on their way are still pushed into the read-return FIFO with the old tag. The front end discards every entry whose tag differs from the current transaction's, one per hb_ck cycle while its clock runs, so no word of an earlier read is ever sent. For example, a one-word read followed after one clock of chip select high by a read of another line returns the second line's words from cycle 14.
+A read stops streaming when the next command reaches the core or when the host has been idle for 8 hb_ck clocks, whichever is first. A new read does not wait for the old one: it starts in the cycle its command reaches the core and replaces the stream at once. The old stream issues no macro read in that cycle, and words already on their way are still pushed into the read-return FIFO with the old tag. The front end discards every entry whose tag differs from the current transaction's, one per hb_ck cycle while its clock runs, so no word of an earlier read is ever sent. For example, a one-word read followed after one clock of chip select high by a read of another line returns the second line's words from cycle 14.
 
 Rate change under traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before asking for slow, the host must already run hb_ck at 50 MHz, and it may return to 100 MHz only after CR1 bit 0 shows fast. CR1 bit 1 is 1 from the request until the new rate is reported. During the change, reads that hit are served, reads that miss hold the strobe until the DRAM is back, and writes are accepted while the write-combining buffer has a free line. From the request until CR1 bit 1 falls the host may write to at most 32 lines that are not already dirty in the buffer, with a PHY that initializes within 4.5 us. A transaction that finds the command FIFO or the write data FIFO full is dropped whole and sets the sticky write-overflow bit. The core clock never shows a high or low phase shorter than 6 ns during the change.
+Before asking for slow, the host must already run hb_ck at 50 MHz, and it may return to 100 MHz only after CR1 bit 0 shows fast. CR1 bit 1 is 1 from the request until the new rate is reported. During the change, reads that hit are served, reads that miss hold the strobe until the DRAM is back, and writes are accepted while the write-combining buffer has a free line. From the request until CR1 bit 1 falls the host may write to at most 32 lines that are not already dirty in the buffer, with a PHY that initializes within 4.5 us. A transaction refused for a full FIFO, as described under the registers, is dropped whole and sets the sticky write-overflow bit. The core clock never shows a high or low phase shorter than 6 ns during the change.
 
 Refresh and idle
 ~~~~~~~~~~~~~~~~
@@ -542,7 +544,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset is 
    * - ring_rst_n
      - The ring registers are reset. The core keeps its copy of the configuration until the next update.
 
-The first access after any reset ends is served normally: a transaction may start at the third edge after hb_rst_n rises, and a memory access after dfi_rst_n is served once the DRAM is ready (a read before then holds the strobe until the DRAM is ready).
+The first access after any reset ends is served normally: a transaction may start at the third edge after hb_rst_n or dfi_rst_n rises, and a memory access after dfi_rst_n is served once the DRAM is ready (a read before then holds the strobe until the DRAM is ready).
 
 hb_ck between transactions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,6 +59,68 @@ Every macro read takes two core cycles. The macros' only timing views are typica
 
 The prefetch macros form two 64-bit banks interleaved by core word, so a fill can write one bank while a hit reads the other. A fill word that needs a bank in the hold cycle of a read waits one cycle in that bank's skid register. The skid register writes first, then the arriving fill word, then the read stream.
 
+Front end
+~~~~~~~~~
+
+The front end counts edges from the start of a transaction and decodes the command-address word at edge 0. A memory transaction takes its tag at edge 0 and pushes its command at edge 1. A transaction that ends at edge 0 or earlier takes no tag and pushes no command. If the command FIFO is full at edge 1, the transaction is dropped (a read holds the strobe, a write is discarded) and the sticky overflow bit is set, except while the link is in reset.
+
+Write words are packed into core words by lane, with host word lane l in data[16l+15:16l]. The packer writes each lane through a case on the lane, not a variable part-select, because Yosys writes such a select back with a negative base that Verilator reads as out of range, which lost lanes 1 to 3 in the runs that simulate the synthesized RTL. An entry is pushed at the edge after the packer samples a word of another core word, and the last entry one edge after the edge that samples chip select high. A write with no data words pushes one entry with no byte enabled.
+
+The last entry of a write is never dropped. While the write data FIFO is full it waits, and it keeps the front-end clock and the host activity flag on. A memory write that starts during that wait is refused and sets the overflow bit, while reads go ahead.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+The command and write data FIFOs give the dispatcher a registered head. At every core edge the head register loads the entry that will be at the head after that edge's pop, so the dispatcher and the buffers' compares start from a flop rather than from the storage words. A word is written no later than the reader edge whose first synchronizer stage takes its pointer, and it becomes visible one edge later, when the head register already holds it, so the registered head costs no cycle. This holds because the pointer synchronizers of both FIFOs run on the reader's own clock. The read-return FIFO gives its head straight from storage.
+
+Dispatcher and read stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher pops commands in host order. A read at the command head starts the prefetch buffer in the cycle it becomes visible and is popped at once. If a read is still streaming or has words in flight, the new read replaces it in the same cycle: rd_start and rd_stop are high together, the old stream issues no macro read in that cycle, and its words in flight are pushed with the old tag and dropped by the front end. A write at the head waits until rd_busy falls, then passes its data entries to the write-combining buffer up to the last one. Entries with no byte enabled are popped without being passed on, and a last entry with no byte enabled still pops the command.
+
+A read also stops when the synchronized host activity flag falls and while the dispatcher is in reset. Without the idle condition a read that was the host's last transaction would keep streaming until the read-return FIFO is full and then hold every core branch open.
+
+A read macro access is issued only if the read-return FIFO's write-side count, the reads in flight and the new read together come to at most 8 entries. rd_busy is 1 while a stream is active or a read is in flight.
+
+Prefetch lookup and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One compare port serves the read start, a linear read that leaves word 15 for the next line, and the next-line prefetch, in that order of priority. A hit is registered at the end of the lookup cycle. A miss only registers its line and victim, and the victim takes the new tag one cycle later. We split the miss this way to keep the tag write and the victim choice out of the 64-entry compare cycle, which sets the hit path. In the cycle between, the following can meet the pending miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - In the cycle after a miss
+     - Outcome
+   * - A lookup of the missed line
+     - Hits the victim, so the line is never allocated twice.
+   * - A lookup of the victim's old line
+     - Misses, because the victim's old tag is masked from the compare.
+   * - The stream reading the victim
+     - Cannot read, because the victim's old valid bits are masked.
+   * - Another victim choice
+     - Skips the victim.
+   * - An invalidation of the missed line
+     - Frees the victim and drops the fill, as for a line whose fill has not been requested.
+
+An invalidation from a write is registered and applied one edge after the write-combining buffer accepts the entry. A lookup of that line in the cycle between is a miss. The invalidation frees a resident line, cancels a fill that is still flushing, and marks a fill that has raised its request stale. A stale line sets no valid bit and stays reserved until its fill ends.
+
+The fill engine has one queued demand fill and one prefetch slot, demand first. A new demand miss replaces a queued demand that has not started and frees its line. A prefetch of line+1 is queued when a non-stale demand fill of a linear read ends with prefetch_enable set, and prefetches never chain. The victim is the first of four lines from a round-robin pointer that is not the active fill, the queued demand, the streamed line or a pending miss.
+
+A fill first holds flush_req and flush_line steady until flush_done, then holds fill_req_valid until the scheduler takes it. Fill words are registered on arrival and written in the next cycle. A sector becomes valid when its second word is clocked into the macro, and a fill ends after fill_wlast once the input and skid registers are empty.
+
+Write-combining buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is looked up against all 32 tags when it is accepted and written into the macros one cycle later, into its own line or a free line picked a cycle ahead. The entry register takes one entry even when no line is free, and wr_ready then stays low until that entry has been written. wr_ready does not depend on wr_valid, and an entry with no byte enabled is accepted and dropped.
+
+Dirty sectors are picked two cycles ahead, the line first and then its lowest dirty sector, each from a registered pick tree. The drain goes round robin over lines and stays on a line until it is clean, reading the even word first. The order of priority is drains for a flush, drains of the drain-all snapshot, writes, then background drains. A background drain leaves the most recently written sector alone until 7 cycles pass with no write, because the host usually writes the rest of it shortly.
+
+The flush compare is registered, so flush_done comes one cycle after flush_req at the earliest. An entry for the flush line that waits in the entry register, and a drain with reads in flight, hold flush_done off. The drain-all snapshot includes lines whose sector is in the drain register, and its done flag is a flop.
+
+The restructure kept the throughput. An entry takes 1 cycle, or 4 when its mask must be read and merged. A drained sector holds the macros for 4 cycles, and drains follow each other every 6 cycles. A 128-byte burst gives 16 entries over 53 core cycles and 8 drains.
+
 Clocks and modes
 ----------------
 
@@ -141,11 +203,10 @@ Integrated clock gates (sdlclkp, test enable on scan_en) sit directly below the 
 
 core_work is the OR of the synchronized host activity flag, dispatch_busy, pb_busy, wcb_busy and the core link reset. Every busy flag is a flop in its own unit and stays high for at least one cycle after the unit's last output change, so every output that a closed branch holds is at its quiet value.
 
-The host activity flag is an hb_ck flop on the free-running branch. It is set while hb_cs_n is sampled low and for 8 hb_ck cycles after it rises. Its synchronized copy opens the core branches before the command reaches the core, so the first transaction after a long idle sees no extra delay. The front end's own gate stays open for three hb_ck cycles after hb_cs_n rises, so that the front end can drop its output enables, push a partial write word with its end mark and discard leftover read data.
+The host activity flag is an hb_ck flop on the free-running branch. It is set while hb_cs_n is sampled low, for 8 hb_ck cycles after it rises, and while the last entry of a write waits for room in the write data FIFO. Its synchronized copy opens the core branches before the command reaches the core, so the first transaction after a long idle sees no extra delay. The front end's own gate stays open for three hb_ck cycles after hb_cs_n rises, so that the front end can drop its output enables, push a partial write word with its end mark and discard leftover read data.
 
 The scheduler branch must run while the rest of the core sleeps. A refresh request, a power-down exit or a self-refresh step from the always-on DRAM control raises maint_req, which opens that branch by itself, so refreshes keep their interval while the host is idle. A rate change written into the ring is seen by the always-on configuration shadow, and the sequencer's maintenance requests open the scheduler branch in the same way, so a rate change can complete with the host idle.
 
-A read that the host abandons stops when the next command arrives or when the synchronized host activity flag falls, whichever comes first. Without the second condition a read after the last transaction keeps streaming until the read-return FIFO is full and then holds every core branch open, so the DRAM never enters power-down.
 
 Rate change
 ~~~~~~~~~~~
@@ -194,7 +255,7 @@ The write allowance follows from the time during which nothing drains, which is 
      -
      - 11.3 us
 
-The fastest way for the host to use up buffer lines is a one-word write to a new line. Such a transaction occupies 18 hb_ck clocks from its first command-address edge to the first edge of the next one (edges −2 to 14, the edge that samples chip select high, then the next start), which is 360 ns at 50 MHz. In 11.3 us the host can complete 31 such writes and start a 32nd, so the 32 lines of the write-combining buffer cover the window. The block therefore supports a PHY initialization of at most 4.5 us, and during one rate change the host may write to at most 32 lines that are not already dirty in the buffer. The command FIFO (four entries) and the write data FIFO (16 entries) are kept as margin, for example for lines written during the drain step that have not drained yet. A transaction that finds either FIFO full is dropped and sets the sticky write-overflow bit (CR1 bit 2 and ring status bit 6). The change to fast has a fixed part of about 3.6 us, so the same limits hold with more margin.
+The fastest way for the host to use up buffer lines is a one-word write to a new line. Such a transaction occupies 18 hb_ck clocks from its first command-address edge to the first edge of the next one (edges −2 to 14, the edge that samples chip select high, then the next start), which is 360 ns at 50 MHz. In 11.3 us the host can complete 31 such writes and start a 32nd, so the 32 lines of the write-combining buffer cover the window. The block therefore supports a PHY initialization of at most 4.5 us, and during one rate change the host may write to at most 32 lines that are not already dirty in the buffer. The command FIFO (four entries) and the write data FIFO (16 entries) are kept as margin, for example for lines written during the drain step that have not drained yet. A transaction refused for a full FIFO is dropped and sets the sticky write-overflow bit (CR1 bit 2 and ring status bit 6). The change to fast has a fixed part of about 3.6 us, so the same limits hold with more margin.
 
 Resets
 ------
@@ -216,7 +277,7 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
    * - hb_link_rst_n
      - hb_ck (free)
      - hb_rst_n and dfi_rst_n
-     - front end transaction state, hb sides of the three FIFOs
+     - transaction tag, memory transaction flag, write packer, hb sides of the three FIFOs
    * - core_rst_n
      - core
      - dfi_rst_n
@@ -236,7 +297,7 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
 
 A reset on either side of the boundary therefore resets both sides of every FIFO through the link resets, and both assert asynchronously, so no clock is needed to empty the FIFOs. While one side is in reset the other side sees the FIFO as full (writer) or empty (reader). Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
 
-hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the link reset still empties the core side of each FIFO at once, and the core link reset itself opens the core branches until it is released. The host keeps hb_cs_n high for two edges after hb_rst_n rises, and the third edge may start a transaction.
+hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the link reset still empties the core side of each FIFO at once, and the core link reset itself opens the core branches until it is released. Register transactions work while only the link is in reset. The host rule for the first transaction after a reset is given in the interface document.
 
 dfi_rst_n alone resets every core unit, the mux enable flops and both link resets. Both buffers lose their contents, and the DRAM contents are undefined afterwards. The mux restarts on the ring's rate, the core asks the ring domain for a fresh copy of the configuration, and the scheduler waits for dfi_init_complete before its first command. During the reset the front end still answers register transactions, returns no word for a memory read (strobe held) and discards memory writes.
 
@@ -261,7 +322,7 @@ As an example, S = 0.45 mm² gives a core of about 2,860 by 1,790 um. The floorp
 Read-hit latency
 ~~~~~~~~~~~~~~~~
 
-A hit must deliver its first word in cycle 14 after the last command-address word. The path crosses into the core and back, and the table gives the worst arrival of each step, with every crossing taken at its worst clock alignment and the 3 ns bound on the Gray pointers.
+A hit must deliver its first word in cycle 14 after the last command-address word. The path crosses into the core and back, and the table gives the worst arrival of each step, with every crossing taken at its worst clock alignment and the 3 ns bound on the Gray pointers. The command head is a register, but it loads the entry at the same edge at which its pointer becomes visible, so it adds no step. A new read no longer waits for the previous stream to stop, so there is no stop handshake on this path.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +358,16 @@ A hit must deliver its first word in cycle 14 after the last command-address wor
    * - One more core cycle behind a fill word in the bank
      - 130
      - 254
+   * - Two more core cycles, after replacing a stream with a word in flight
+     - 142
+     - 278
    * - Required (edge 14)
      - 140
      - 280
 
 The capture register is the read-return FIFO entry itself and sits where the read bus leaves the macro rows, so the bus crossing has no stage of its own. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
+
+The second-to-last row is open. When a new read replaces a stream whose last macro read is still in its hold cycle, a fill word that needs that bank goes to the skid register. The skid register and the next fill word for the bank then take it in turn, so a first word in that bank waits two cycles. The pipeline model found this case (see Ordering models). In slow mode it still fits, but in fast mode it misses edge 14 by up to 2 ns at the worst alignment of both crossings. The bench runs have not hit this alignment.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -378,14 +444,17 @@ The worst write load is one-word writes to separate lines, which cannot be stall
    * - Buffer macro time, entry (1 cycle) and drain read (4 cycles)
      - 60 ns
      - 120 ns
+   * - Drain interval, one sector every 6 cycles
+     - 72 ns
+     - 144 ns
    * - DRAM bus, WR (2 cycles) and a row change every 16 lines (6 cycles)
      - 29 ns
      - 58 ns
-   * - Buffer occupancy
+   * - Buffer macro occupancy
      - 33%
      - 33%
 
-A 128-byte write occupies 81 hb_ck clocks (810 ns in fast mode) and costs 16 entries and 8 drain reads, 48 core cycles or 576 ns of buffer time, so the buffer keeps up with full-line writes as well. Refresh takes about 2% of the DRAM bus.
+A 128-byte write occupies 81 hb_ck clocks (810 ns in fast mode) and costs 16 entries and 8 drain reads, 48 core cycles or 576 ns of macro time. Its 8 drains at one per 6 cycles also take 576 ns, so the buffer keeps up with full-line writes as well. A write into a dirty sector whose mask word is not in the mask register costs 4 cycles instead of 1. It only happens to a sector that is already dirty, so it adds no drain. Refresh takes about 2% of the DRAM bus.
 
 Memory map
 ----------
@@ -461,9 +530,9 @@ Scan replaces every flop except the mux's four enable flops and the flops of the
 Ordering models
 ---------------
 
-The ordering between the prefetch buffer, the write-combining buffer and the scheduler was checked in Murphi before the RTL was written. ``make model`` builds both models with rumur and runs them outside CI, and a run that passes five minutes fails.
+The ordering between the prefetch buffer, the write-combining buffer and the scheduler was checked in Murphi before the RTL was written. ``make model`` builds both models with rumur and runs them outside CI, and a run that passes five minutes fails. The figures below are from ``make model`` on the current models.
 
-The message model (``model/ordering.m``) has the front end, the dispatcher, both buffers, the scheduler and the DRAM, at two lines of two sectors, two prefetch lines, one write-combining line, command, write data and read-return FIFOs of two entries, a scheduler queue of two, two tags, four host transactions and a free-running refresh. It checks that a read returns the latest write, that words come in burst order, that only one fill is in flight, that every clock branch opens when it has work, and that the core settles with every branch closed once the host goes quiet. Data is kept for one location only, which is enough because the two lines are symmetric under next-line prefetch. The pipeline model (``model/prefetch_pipeline.m``) steps the prefetch buffer one clock edge at a time with its tag table, sector valid bits, fill state, skid registers and macro hold cycles, at two lines of two sectors (four words) and a read-return FIFO of two. It checks that a valid sector holds current data, that no macro is clocked between a read and its capture, that no fill word is lost, that no entry is pushed into a full FIFO and that a hit's first word is captured within five edges of rd_start.
+The message model (``model/ordering.m``) has the front end, the dispatcher, both buffers, the scheduler and the DRAM, at two lines of two sectors, two prefetch lines, one write-combining line, command, write data and read-return FIFOs of two entries, a scheduler queue of two, two tags, four host transactions and a free-running refresh. It checks that a read returns the latest write, that words come in burst order, that only one fill is in flight, that every clock branch opens when it has work, and that the core settles with every branch closed once the host goes quiet. Data is kept for one location only, which is enough because the two lines are symmetric under next-line prefetch. A stop and the next read's start can fire one after the other, so the message model also covers a read that replaces a stream. The pipeline model (``model/prefetch_pipeline.m``) steps the prefetch buffer one clock edge at a time with its tag table, sector valid bits, pending miss, registered invalidation, fill state, skid registers and macro hold cycles, at two lines of two sectors (four words) and a read-return FIFO of three. It follows the block's rules: a read may start at any edge and replaces a running stream, a stream issues no macro read at an edge that stops or replaces it, words in flight keep the old tag, a miss takes its victim one edge after the lookup, and an invalidation is applied one edge after the write. Next-line prefetch lookups are free to happen at any edge at which the fill engine is idle. It checks that a valid sector holds current data, that a captured word of the current read is the line's latest data, that no line is held twice, that no macro is clocked between a read and its capture, that no fill word is lost and that no entry is pushed into a full FIFO. It also checks that a hit's first word is captured within five edges of rd_start, or six when the read replaced a stream with a word in flight, given room in the read-return FIFO for the words in flight and one more.
 
 .. list-table::
    :header-rows: 1
@@ -475,11 +544,11 @@ The message model (``model/ordering.m``) has the front end, the dispatcher, both
      - Result
    * - ordering
      - 9,670,026
-     - 213 s
+     - 171 s
      - no error
    * - prefetch_pipeline
-     - 185,300
-     - 10 s
+     - 396,048
+     - 135 s
      - no error
 
 With each rule removed in turn, the models find these faults (the message model then with three host transactions).
@@ -502,6 +571,16 @@ With each rule removed in turn, the models find these faults (the message model 
      - A fill that ends when its last word arrives leaves that word in a skid register with no fill to write it to.
    * - Hit bound of five edges, tightened to four
      - A hit on the critical sector of a line still being filled waits one cycle behind a fill word.
+   * - Bound of six edges after a replaced stream, tightened to five
+     - A read replaces a stream whose last macro read holds bank 0, the next fill word for bank 0 goes to the skid register, and the new read's word 0 waits for the skid write and the following fill word. Its first word is captured six edges after rd_start.
+   * - Victim's valid bits masked while its miss is pending
+     - A read of the missed line streams from the victim in the cycle before it takes the new tag and returns the old line's word.
+   * - Victim's old tag masked from the compare
+     - A lookup of the victim's old line hits it in the cycle before it is replaced, and the read then streams a line that is no longer there.
+   * - Invalidation of the missed line drops the fill
+     - A prefetch lookup misses in the cycle that a write to the same line is accepted, and the fill installs the line without the write.
+   * - Lookup of a line with an invalidation pending is a miss
+     - A read in the cycle after a write to its line hits the old data.
 
 These are the points the models made us decide:
 
@@ -509,11 +588,13 @@ These are the points the models made us decide:
 * A fill ends, and a stale line is released, only when its last word is in the macro, not when it arrives.
 * A sector becomes valid when both of its words are in the macro, so a word still in a skid register is never read.
 * The skid register has priority over the arriving fill word, and that word over the read stream. A read-first order was also checked and passes, but it gives no better bound.
-* A read stops on the next command or when the host goes idle.
+* A read stops on the next command or when the host goes idle. A new read replaces the stream at once instead of waiting for it to drain, and the stream issues no macro read at that edge.
+* A miss takes its victim one edge after the lookup. In between, the victim is masked from the compare and from the stream, and a lookup of the missed line hits it (see Prefetch lookup and fill).
 * A two-bit tag can be reused only after the earlier transaction's words have left the read path. The model enforces this as an assumption. In the block it holds by timing, because a read stops within a few core cycles of the next command, so its last words reach the front end, and are discarded there, long before a transaction three later takes data at its edge 14.
-* The hit bound holds only when the read-return FIFO has room at the lookup, which the front end's discarding of old-tag entries gives.
+* The hit bound holds only when the read-return FIFO has room at the lookup for the words in flight and one more, which the front end's discarding of old-tag entries gives.
+* After a replaced stream the bound is six edges, not five. This is open (see Read-hit latency).
 
-The models leave out resets, the rate-change sequence (beyond a held scheduler), power-down, byte masks within a sector, write-FIFO overflow (the host model stays inside the allowance), linear bursts in the pipeline model, and CR0 burst lengths shorter than a line. The message model was cut to four host transactions and two-entry FIFOs to stay under five minutes, so it does not cover sequences that need more transactions or deeper FIFOs to collide.
+The models leave out resets, the rate-change sequence (beyond a held scheduler), power-down, byte masks within a sector, write-FIFO overflow (the host model stays inside the allowance), and CR0 burst lengths shorter than a line. The pipeline model also leaves out linear bursts crossing into the next line, the flush step of a fill and the demand queue. A read whose miss cannot be taken at once is not started there, so a second miss during a pending one, and the queue's replacement rule, are covered only by the short_reads run. The message model was cut to four host transactions and two-entry FIFOs to stay under five minutes, so it does not cover sequences that need more transactions or deeper FIFOs to collide.
 
 RTL freeze
 ----------

@@ -5,12 +5,15 @@ const
   LINES: 2;
   SECTORS: 2;
   WORDS: 4;
-  RETURN_DEPTH: 2;
+  RETURN_DEPTH: 3;
 
   -- First read-return push of a hit, in edges after rd_start: four nominal, one more behind a fill word.
-  -- The bound holds for a lookup that finds the read-return FIFO empty.
+  -- A read that replaces a stream with a word in flight can wait two cycles: the old word's hold cycle
+  -- sends a fill word to the skid register, and the skid and the next fill word then take the bank in turn.
+  -- Both bounds hold for a lookup that leaves room in the read-return FIFO for every word in flight and one more.
   HIT_NOMINAL: 4;
   HIT_LIMIT: 5;
+  HIT_LIMIT_REPLACED: 6;
 
 type
   slot_t: 0..SLOTS-1;
@@ -19,7 +22,7 @@ type
   word_t: 0..WORDS-1;
   bank_t: 0..1;
   gen_t: 0..1;
-  age_t: 0..HIT_LIMIT+1;
+  age_t: 0..HIT_LIMIT_REPLACED+1;
 
   -- contents of one macro word: the line and write generation it was filled from
   content_t: record
@@ -27,10 +30,12 @@ type
     gen: gen_t;
   end;
 
-  -- 0 idle, 1 read issued at the last edge (macro clock must stay off), 2 dout held for capture
+  -- Stage 0 idle, 1 read issued at the last edge (macro clock must stay off), 2 dout held for capture.
+  -- A word of a read that has been stopped or replaced is no longer current and carries the old tag.
   bank_state_t: record
     stage: 0..2;
     data: content_t;
+    current: boolean;
   end;
 
   skid_t: record
@@ -38,7 +43,6 @@ type
     word: word_t;
   end;
 
-  read_phase_t: enum { READ_IDLE, READ_STREAM, READ_DRAIN };
   fill_phase_t: enum { FILL_NONE, FILL_WAIT, FILL_DATA };
 
   event_t: enum { EV_NONE, EV_START, EV_STOP, EV_INVALIDATE };
@@ -49,6 +53,17 @@ var
   tag: array [slot_t] of line_t;
   valid: array [slot_t] of array [sector_t] of boolean;
   stale: array [slot_t] of boolean;
+
+  -- missed lookup, applied at the next edge
+  miss_valid: boolean;
+  miss_line: line_t;
+  miss_slot: slot_t;
+  miss_first: sector_t;
+  miss_gen: gen_t;
+
+  -- invalidation, applied at the next edge
+  inv_valid: boolean;
+  inv_line: line_t;
 
   -- macros and their pipeline
   memory: array [slot_t] of array [word_t] of content_t;
@@ -64,11 +79,12 @@ var
   fill_written: array [word_t] of boolean;
 
   -- read stream
-  read_phase: read_phase_t;
+  stream_active: boolean;
   read_slot: slot_t;
   read_line: line_t;
   read_word: word_t;
   read_hit: boolean;
+  read_limit: age_t;
   read_age: age_t;
   read_pushed: boolean;
 
@@ -97,9 +113,10 @@ begin
   return n;
 end;
 
-function present(l: line_t): boolean;
+-- A slot that a lookup can hit. The victim of a pending miss still holds its old line and is masked.
+function usable(s: slot_t): boolean;
 begin
-  return exists s: slot_t do used[s] & tag[s] = l & !stale[s] endexists;
+  return used[s] & !stale[s] & !(miss_valid & miss_slot = s);
 end;
 
 -- fill word arriving at this edge, critical sector first
@@ -142,28 +159,44 @@ begin
   end;
 end;
 
-procedure stop_read();
+-- Words in flight keep their old tag, and the front end drops them.
+procedure end_stream();
 begin
-  if in_flight() = 0 then
-    read_phase := READ_IDLE;
-    undefine read_slot;
-    undefine read_line;
-    undefine read_word;
-    undefine read_hit;
-    undefine read_age;
-    undefine read_pushed;
-  else
-    read_phase := READ_DRAIN;
+  for b: bank_t do
+    if bank[b].stage != 0 then
+      bank[b].current := false;
+    end;
   end;
+  stream_active := false;
+  undefine read_slot;
+  undefine read_line;
+  undefine read_word;
+  undefine read_hit;
+  undefine read_limit;
+  undefine read_age;
+  undefine read_pushed;
+end;
+
+procedure clear_miss();
+begin
+  miss_valid := false;
+  undefine miss_line;
+  undefine miss_slot;
+  undefine miss_first;
+  undefine miss_gen;
 end;
 
 startstate "reset"
   for s: slot_t do
     free_slot(s);
   end;
+  clear_miss();
+  inv_valid := false;
+  undefine inv_line;
   for b: bank_t do
     bank[b].stage := 0;
     undefine bank[b].data;
+    undefine bank[b].current;
     skid[b].full := false;
     undefine skid[b].word;
   end;
@@ -173,11 +206,12 @@ startstate "reset"
   undefine fill_first;
   undefine fill_arrived;
   undefine fill_written;
-  read_phase := READ_IDLE;
+  stream_active := false;
   undefine read_slot;
   undefine read_line;
   undefine read_word;
   undefine read_hit;
+  undefine read_limit;
   undefine read_age;
   undefine read_pushed;
   return_count := 0;
@@ -186,25 +220,93 @@ startstate "reset"
   end;
 endstartstate;
 
--- One edge. The event comes from the dispatcher; fill_go says whether the scheduler starts the fill data
--- at this edge (once started, a word arrives at every edge); pop says whether the front end takes an entry.
-ruleset event: event_t; line: line_t; start_word: word_t; fill_go: boolean; pop: boolean do
+-- One edge. The event comes from the dispatcher. A start while a read streams or has words in flight is
+-- rd_start with rd_stop. prefetch is a next-line lookup of prefetch_line, which the fill engine makes only
+-- while it is idle and no miss is pending. fill_go says whether the scheduler starts the fill data at this
+-- edge (once started, a word arrives at every edge), and pop whether the front end takes an entry.
+ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; prefetch_line: line_t;
+        fill_go: boolean; pop: boolean do
   rule "edge"
-    (event != EV_START | read_phase = READ_IDLE)
-    & (event != EV_STOP | read_phase = READ_STREAM)
-    & (event != EV_INVALIDATE | read_phase = READ_IDLE)
-    & (event = EV_START | event = EV_INVALIDATE | (line = 0 & start_word = 0))
+    (event != EV_STOP | stream_active)
+    & (event != EV_INVALIDATE | (!stream_active & in_flight() = 0))
+    & (event = EV_START | event = EV_INVALIDATE | line = 0)
     & (event = EV_START | start_word = 0)
+    & (!prefetch | (event != EV_START & fill_phase = FILL_NONE & !miss_valid))
+    & (prefetch | prefetch_line = 0)
     & (!fill_go | fill_phase = FILL_WAIT)
     & (!pop | return_count > 0)
   ==>
+    var lookup: boolean;
+    var key: line_t;
+    var found: boolean;
+    var found_slot: slot_t;
+    var pending_hit: boolean;
+    var pending_slot: slot_t;
+    var lookup_gen: gen_t;
+    var hit: boolean;
+    var can_allocate: boolean;
+    var victim: slot_t;
+    var victim_found: boolean;
+    var apply_miss: boolean;
+    var apply_inv: boolean;
+    var cancel: boolean;
     var granted_read: boolean;
     var arriving: boolean;
-    var w: word_t;
     var skid_written: boolean;
-    var slot_found: boolean;
+    var replaced: boolean;
   begin
-    if read_phase != READ_IDLE & read_age < HIT_LIMIT + 1 then
+    replaced := in_flight() != 0;
+
+    -- lookup against the tags as they stand before this edge
+    lookup := event = EV_START | prefetch;
+    if event = EV_START then
+      key := line;
+    else
+      key := prefetch_line;
+    end;
+    found := false;
+    pending_hit := false;
+    hit := false;
+    can_allocate := false;
+    victim_found := false;
+    if lookup then
+      for s: slot_t do
+        if usable(s) & tag[s] = key then
+          found := true;
+          found_slot := s;
+        end;
+      end;
+      -- A write accepted at this edge is newer than the fill of a miss looked up at it.
+      lookup_gen := generation[key];
+      pending_hit := miss_valid & miss_line = key;
+      if pending_hit then
+        pending_slot := miss_slot;
+      end;
+      -- a lookup of a line with an invalidation pending is a miss
+      hit := (found | pending_hit) & !(inv_valid & inv_line = key);
+      -- One fill and no demand queue: a miss is taken only while the fill engine is idle and no miss waits.
+      can_allocate := !hit & fill_phase = FILL_NONE & !miss_valid;
+      if can_allocate then
+        -- Victim: neither the streamed line nor a line being filled; a free slot first.
+        for s: slot_t do
+          if !victim_found & !used[s] & !(stream_active & read_slot = s) then
+            victim := s;
+            victim_found := true;
+          end;
+        end;
+        for s: slot_t do
+          if !victim_found & !(stream_active & read_slot = s) then
+            victim := s;
+            victim_found := true;
+          end;
+        end;
+        assert victim_found "no victim for a miss";
+      end;
+    end;
+    apply_miss := miss_valid;
+    apply_inv := inv_valid;
+
+    if stream_active & read_age < HIT_LIMIT_REPLACED + 1 then
       read_age := read_age + 1;
     end;
 
@@ -212,22 +314,26 @@ ruleset event: event_t; line: line_t; start_word: word_t; fill_go: boolean; pop:
     for b: bank_t do
       if bank[b].stage = 2 then
         assert return_count < RETURN_DEPTH "read return pushed into a full FIFO";
-        assert bank[b].data.line = read_line & bank[b].data.gen = generation[read_line]
-          "captured word is not the line's latest data";
-        if !read_pushed & read_hit then
-          assert read_age <= HIT_LIMIT "hit first word later than the budget";
+        if bank[b].current then
+          assert bank[b].data.line = read_line & bank[b].data.gen = generation[read_line]
+            "captured word is not the line's latest data";
+          if !read_pushed & read_hit then
+            assert read_age <= read_limit "hit first word later than the budget";
+          end;
+          read_pushed := true;
         end;
-        read_pushed := true;
         return_count := return_count + 1;
         bank[b].stage := 0;
         undefine bank[b].data;
+        undefine bank[b].current;
       end;
     end;
     if pop then
       return_count := return_count - 1;
     end;
 
-    -- arbitration, bank by bank: skid register, then the arriving fill word, then the read
+    -- Arbitration, bank by bank: skid register, then the arriving fill word, then the read.
+    -- No read is issued at an edge that stops or replaces the stream.
     arriving := fill_phase = FILL_DATA & fill_arrived < WORDS;
     granted_read := false;
     for b: bank_t do
@@ -243,12 +349,14 @@ ruleset event: event_t; line: line_t; start_word: word_t; fill_go: boolean; pop:
         elsif arriving & word_bank(arriving_word()) = b then
           write_fill_word(arriving_word());
           arriving := false;
-        elsif read_phase = READ_STREAM & word_bank(read_word) = b
+        elsif stream_active & event = EV_NONE & word_bank(read_word) = b
+              & used[read_slot] & !(miss_valid & miss_slot = read_slot)
               & valid[read_slot][word_sector(read_word)]
               & return_count + in_flight() < RETURN_DEPTH then
           assert bank[b].stage = 0 "macro clock edge between a read and its capture";
           bank[b].stage := 1;
           bank[b].data := memory[read_slot][read_word];
+          bank[b].current := true;
           granted_read := true;
         end;
       end;
@@ -275,77 +383,11 @@ ruleset event: event_t; line: line_t; start_word: word_t; fill_go: boolean; pop:
       end_fill();
     end;
 
-    -- read stream
-    if granted_read then
-      read_word := (read_word + 1) % WORDS;
-    end;
-    if read_phase = READ_DRAIN & in_flight() = 0 then
-      stop_read();
-    end;
-    if event = EV_STOP then
-      stop_read();
-    end;
-
-    -- lookup, registered at this edge
-    if event = EV_START then
-      read_line := line;
-      read_word := start_word;
-      read_age := 1;
-      read_pushed := false;
-      read_hit := false;
-      slot_found := false;
+    -- An invalidation registered at the last edge frees the line, or marks a line being filled stale.
+    -- It is compared with the tags before this edge, and the victim of a pending miss takes the miss instead.
+    if apply_inv then
       for s: slot_t do
-        if used[s] & tag[s] = line & !stale[s] then
-          read_slot := s;
-          slot_found := true;
-          read_hit := valid[s][word_sector(start_word)] & return_count = 0;
-        end;
-      end;
-      if !slot_found & fill_phase = FILL_NONE then
-        for s: slot_t do
-          if !slot_found & !used[s] then
-            read_slot := s;
-            slot_found := true;
-          end;
-        end;
-        for s: slot_t do
-          if !slot_found then
-            read_slot := s;
-            slot_found := true;
-          end;
-        end;
-        free_slot(read_slot);
-        used[read_slot] := true;
-        tag[read_slot] := line;
-        stale[read_slot] := false;
-        for c: sector_t do
-          valid[read_slot][c] := false;
-        end;
-        fill_phase := FILL_WAIT;
-        fill_slot := read_slot;
-        fill_gen := generation[line];
-        fill_first := word_sector(start_word);
-        for v: word_t do
-          fill_written[v] := false;
-        end;
-      end;
-      if slot_found then
-        read_phase := READ_STREAM;
-      else
-        -- the one fill is busy; the dispatcher retries the read later
-        undefine read_line;
-        undefine read_word;
-        undefine read_age;
-        undefine read_pushed;
-        undefine read_hit;
-      end;
-    end;
-
-    -- a write accepted by the write-combining buffer
-    if event = EV_INVALIDATE then
-      generation[line] := 1 - generation[line];
-      for s: slot_t do
-        if used[s] & tag[s] = line & !stale[s] then
+        if !(apply_miss & miss_slot = s) & used[s] & !stale[s] & tag[s] = inv_line then
           if fill_phase != FILL_NONE & fill_slot = s then
             stale[s] := true;
             for c: sector_t do
@@ -357,13 +399,97 @@ ruleset event: event_t; line: line_t; start_word: word_t; fill_go: boolean; pop:
         end;
       end;
     end;
+
+    -- The missed line takes its victim one edge after the lookup. An invalidation of that line in
+    -- between frees the victim and drops the fill.
+    if apply_miss then
+      cancel := apply_inv & inv_line = miss_line;
+      free_slot(miss_slot);
+      if !cancel then
+        used[miss_slot] := true;
+        tag[miss_slot] := miss_line;
+        stale[miss_slot] := false;
+        for c: sector_t do
+          valid[miss_slot][c] := false;
+        end;
+        fill_phase := FILL_WAIT;
+        fill_slot := miss_slot;
+        fill_gen := miss_gen;
+        fill_first := miss_first;
+        for v: word_t do
+          fill_written[v] := false;
+        end;
+      end;
+      clear_miss();
+    end;
+    if apply_inv then
+      inv_valid := false;
+      undefine inv_line;
+    end;
+
+    -- a write accepted by the write-combining buffer at this edge
+    if event = EV_INVALIDATE then
+      inv_valid := true;
+      inv_line := line;
+      generation[line] := 1 - generation[line];
+    end;
+
+    -- read stream
+    if granted_read then
+      read_word := (read_word + 1) % WORDS;
+    end;
+    if event = EV_STOP then
+      end_stream();
+    end;
+
+    -- A start replaces the running stream at once. A read whose miss cannot be taken is not started,
+    -- which in the block would be a queued demand fill.
+    if event = EV_START then
+      end_stream();
+      if hit | can_allocate then
+        stream_active := true;
+        read_line := line;
+        read_word := start_word;
+        read_age := 1;
+        read_pushed := false;
+        read_hit := false;
+        if replaced then
+          read_limit := HIT_LIMIT_REPLACED;
+        else
+          read_limit := HIT_LIMIT;
+        end;
+        if hit & !pending_hit then
+          read_slot := found_slot;
+          read_hit := valid[found_slot][word_sector(start_word)]
+                      & return_count + in_flight() + 1 <= RETURN_DEPTH;
+        elsif hit then
+          read_slot := pending_slot;
+        else
+          read_slot := victim;
+        end;
+      end;
+    end;
+
+    -- register a miss
+    if lookup & can_allocate then
+      miss_valid := true;
+      miss_line := key;
+      miss_slot := victim;
+      miss_gen := lookup_gen;
+      if event = EV_START then
+        miss_first := word_sector(start_word);
+      else
+        miss_first := 0;
+      end;
+    end;
   endrule;
 endruleset;
 
+-- A line with an invalidation pending is already older than the write, and no lookup hits it.
 invariant "valid sector holds current data"
   forall s: slot_t do
     forall w: word_t do
-      !(used[s] & !stale[s] & valid[s][word_sector(w)])
+      !(used[s] & !stale[s] & valid[s][word_sector(w)] & !(inv_valid & inv_line = tag[s]))
       | memory[s][w].line = tag[s] & memory[s][w].gen = generation[tag[s]]
     endforall
   endforall;
@@ -373,8 +499,18 @@ invariant "stale slot only while its fill runs"
     !(used[s] & stale[s]) | (fill_phase != FILL_NONE & fill_slot = s)
   endforall;
 
+invariant "a line is held by one slot at most"
+  forall s: slot_t do
+    forall t: slot_t do
+      s = t | !(used[s] & !stale[s] & used[t] & !stale[t] & tag[s] = tag[t])
+    endforall
+  endforall;
+
+invariant "a pending miss line is not held"
+  !miss_valid | forall s: slot_t do !(usable(s) & tag[s] = miss_line) endforall;
+
 liveness "read completes"
-  read_phase = READ_IDLE;
+  !stream_active & in_flight() = 0;
 
 liveness "fill completes"
-  fill_phase = FILL_NONE;
+  fill_phase = FILL_NONE & !miss_valid;
