@@ -8,12 +8,9 @@ const
   RETURN_DEPTH: 3;
 
   -- First read-return push of a hit, in edges after rd_start: four nominal, one more behind a fill word.
-  -- A read that replaces a stream with a word in flight can wait two cycles: the old word's hold cycle
-  -- sends a fill word to the skid register, and the skid and the next fill word then take the bank in turn.
-  -- Both bounds hold for a lookup that leaves room in the read-return FIFO for every word in flight and one more.
+  -- The bound holds for a lookup that leaves room in the read-return FIFO for every word in flight and one more.
   HIT_NOMINAL: 4;
   HIT_LIMIT: 5;
-  HIT_LIMIT_REPLACED: 6;
 
 type
   slot_t: 0..SLOTS-1;
@@ -22,7 +19,7 @@ type
   word_t: 0..WORDS-1;
   bank_t: 0..1;
   gen_t: 0..1;
-  age_t: 0..HIT_LIMIT_REPLACED+1;
+  age_t: 0..HIT_LIMIT+1;
 
   -- contents of one macro word: the line and write generation it was filled from
   content_t: record
@@ -84,7 +81,6 @@ var
   read_line: line_t;
   read_word: word_t;
   read_hit: boolean;
-  read_limit: age_t;
   read_age: age_t;
   read_pushed: boolean;
 
@@ -172,7 +168,6 @@ begin
   undefine read_line;
   undefine read_word;
   undefine read_hit;
-  undefine read_limit;
   undefine read_age;
   undefine read_pushed;
 end;
@@ -211,7 +206,6 @@ startstate "reset"
   undefine read_line;
   undefine read_word;
   undefine read_hit;
-  undefine read_limit;
   undefine read_age;
   undefine read_pushed;
   return_count := 0;
@@ -253,10 +247,7 @@ ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; pre
     var granted_read: boolean;
     var arriving: boolean;
     var skid_written: boolean;
-    var replaced: boolean;
   begin
-    replaced := in_flight() != 0;
-
     -- lookup against the tags as they stand before this edge
     lookup := event = EV_START | prefetch;
     if event = EV_START then
@@ -306,7 +297,7 @@ ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; pre
     apply_miss := miss_valid;
     apply_inv := inv_valid;
 
-    if stream_active & read_age < HIT_LIMIT_REPLACED + 1 then
+    if stream_active & read_age < HIT_LIMIT + 1 then
       read_age := read_age + 1;
     end;
 
@@ -318,7 +309,7 @@ ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; pre
           assert bank[b].data.line = read_line & bank[b].data.gen = generation[read_line]
             "captured word is not the line's latest data";
           if !read_pushed & read_hit then
-            assert read_age <= read_limit "hit first word later than the budget";
+            assert read_age <= HIT_LIMIT "hit first word later than the budget";
           end;
           read_pushed := true;
         end;
@@ -330,6 +321,18 @@ ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; pre
     end;
     if pop then
       return_count := return_count - 1;
+    end;
+
+    -- A start cancels the old stream's read in its hold cycle. The word is never captured, and
+    -- its bank is free at this edge.
+    if event = EV_START then
+      for b: bank_t do
+        if bank[b].stage = 1 then
+          bank[b].stage := 0;
+          undefine bank[b].data;
+          undefine bank[b].current;
+        end;
+      end;
     end;
 
     -- Arbitration, bank by bank: skid register, then the arriving fill word, then the read.
@@ -453,11 +456,6 @@ ruleset event: event_t; line: line_t; start_word: word_t; prefetch: boolean; pre
         read_age := 1;
         read_pushed := false;
         read_hit := false;
-        if replaced then
-          read_limit := HIT_LIMIT_REPLACED;
-        else
-          read_limit := HIT_LIMIT;
-        end;
         if hit & !pending_hit then
           read_slot := found_slot;
           read_hit := valid[found_slot][word_sector(start_word)]

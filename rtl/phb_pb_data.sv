@@ -3,6 +3,7 @@
 // A read is clocked into its bank at one edge, the bank's clock is held off at the next,
 // and the read-return FIFO captures dout at the one after. Fill words win every bank they
 // need, except the hold cycle of a read, when the word waits one cycle in its bank's skid.
+// A new read cancels the old stream's read in its hold cycle, which frees the bank at once.
 module phb_pb_data
   import phb_pkg::*;
 (
@@ -15,6 +16,7 @@ module phb_pb_data
   input  logic [3:0]        read_word,
   input  logic [TAG_W-1:0]  read_tag,
   output logic              read_grant,
+  input  logic              read_cancel,
   output logic              read_in_flight,
   input  logic              fill_valid,
   input  logic [3:0]        fill_word,
@@ -38,6 +40,7 @@ module phb_pb_data
   logic             hold_valid;
   logic             hold_bank;
   logic [TAG_W-1:0] hold_tag;
+  logic             hold_kept;
   logic             push_valid;
   logic             push_bank;
   logic [TAG_W-1:0] push_tag;
@@ -67,10 +70,14 @@ module phb_pb_data
   assign occupancy = 5'(rret_count) + 5'(hold_valid) + 5'(push_valid);
   assign room = occupancy < 5'd8;
 
+  // The old stream's word would carry the old tag and be dropped by the front end, so a
+  // replacing read drops it here instead and lets a fill word take the bank without the skid.
+  assign hold_kept = hold_valid && !read_cancel;
+
   // bank arbitration
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_held[b] = hold_valid && hold_bank == 1'(b);
+      bank_held[b] = hold_kept && hold_bank == 1'(b);
       fill_for_bank[b] = incoming_valid && incoming_word[0] == 1'(b);
       direct_write[b] = fill_for_bank[b] && !bank_held[b] && !skid_valid[b];
       to_skid[b] = fill_for_bank[b] && !direct_write[b];
@@ -137,8 +144,8 @@ module phb_pb_data
         hold_bank <= read_word[0];
         hold_tag <= read_tag;
       end
-      push_valid <= hold_valid;
-      if (hold_valid) begin
+      push_valid <= hold_kept;
+      if (hold_kept) begin
         push_bank <= hold_bank;
         push_tag <= hold_tag;
       end
@@ -208,8 +215,9 @@ module phb_pb_data
     .dout(dout_p3)
   );
 
-  // Between a read and its capture the bank sees no clock edge. Fill words alternate
-  // between the banks, so a skid register is always empty again when its next word comes.
+  // Between a read and its capture the bank sees no clock edge. A cancelled read is never
+  // captured and is not checked. Fill words alternate between the banks, so a skid register
+  // is always empty again when its next word comes.
   for (genvar b = 0; b < 2; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(bank_held[b] && bank_enable[b]));
     assert property (@(posedge clk) disable iff (!rst_n) !(fill_for_bank[b] && skid_valid[b]));

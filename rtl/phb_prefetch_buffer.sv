@@ -251,6 +251,7 @@ module phb_prefetch_buffer
     .read_word(read_word),
     .read_tag(read_tag),
     .read_grant(read_grant),
+    .read_cancel(rd_start),
     .read_in_flight(read_in_flight),
     .fill_valid(fill_accept),
     .fill_word(fill_wword),
