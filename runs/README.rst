@@ -1,19 +1,40 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are from the run's own
-reports; each record below the table gives the commit, the command and the
-excerpts.
+One row for each run that decided something. Figures come from the run's own
+reports. Placed timing uses placement parasitics and ideal clocks; setup is read at
+ss_100C_1v60 and hold at ff_n40C_1v95, in the mode's own SDC. Placed cells count
+standard cells without taps, fill or macros.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Commit
+     - RTL commit
      - Stage reached
-     - WNS fast / slow (ns)
-     - TNS fast / slow (ns)
-     - Hold (ns)
+     - Setup WNS fast / slow (ns)
+     - Setup TNS fast / slow (ns)
+     - Hold WNS (ns)
      - Overflow
      - DRC
-     - Area (um2)
+     - Placed cells, area (um2)
+   * - r01_place
+     - 0b8db55 to 9b1f4d1
+     - detailed placement
+     - -6.82 / -4.99
+     - -12,148 / -11,586
+     - -0.18 (before the tree)
+     - not routed
+     - not run
+     - 39,678, 430,000 (about)
+   * - r02_place
+     - 4f32d0e
+     - detailed placement
+     - +0.405 / +0.876
+     - 0 / 0
+     - -0.175 (before the tree)
+     - not routed
+     - not run
+     - 37,204, 430,045
+
+Records: `r01_place.rst`, `r02_place.rst`.

@@ -1,2 +1,3 @@
 include scripts/sim.mk
 include scripts/timing.mk
+include scripts/picture.mk
