@@ -19,7 +19,7 @@ standard cells without taps, fill or macros.
      - DRC
      - Placed cells, area (um2)
    * - r01_place
-     - 0b8db55 to 9b1f4d1
+     - abf8270
      - detailed placement
      - -6.82 / -4.99
      - -12,148 / -11,586
