@@ -196,9 +196,9 @@ The models, the bench and the first placed runs found these faults after the sec
      - Found by the first placed run at ss. WNS was −6.82 ns in fast mode and −4.99 ns in slow mode, on FIFO storage words that ran through the buffers' compares inside the crossing bound, and on compare-then-pick chains in the write-combining buffer.
      - serious
      - Registered heads on the command and write data FIFOs. A miss takes its victim one cycle after the lookup. The write-combining buffer registers its flush compare, picks lines and sectors two cycles ahead and writes an entry one cycle after acceptance. Latency and throughput are unchanged.
-     - all twelve bench runs (hit 14, burst 64, fill 16), prefetch_pipeline model; placed timing to be run again on this RTL
+     - all twelve bench runs (hit 14, burst 64, fill 16), prefetch_pipeline model; run r02_place (setup slack +0.405 ns fast, +0.876 ns slow at ss)
    * - L6
      - Found by the pipeline model after L3 and L5. A read replaces a stream whose last macro read is in its hold cycle, a fill word for that bank goes to the skid register, and the new read's first word in that bank then waits for the skid and for the next fill word. The hit's first word is captured six edges after rd_start, which is 142 ns in fast mode at the worst alignment against 140 ns.
      - serious
-     - Open. Slow mode still fits at 278 ns against 280 ns.
-     - prefetch_pipeline model (bound of five edges fails); no bench run reaches this alignment yet
+     - The replacing read cancels the old stream's read in its hold cycle: the bank's clock is not held and the old-tag word is not pushed, so the fill word writes straight in.
+     - prefetch_pipeline model with the bound of five edges (passes with the cancel, fails without it); all twelve bench runs pass, but none reaches this alignment

@@ -358,16 +358,13 @@ A hit must deliver its first word in cycle 14 after the last command-address wor
    * - One more core cycle behind a fill word in the bank
      - 130
      - 254
-   * - Two more core cycles, after replacing a stream with a word in flight
-     - 142
-     - 278
    * - Required (edge 14)
      - 140
      - 280
 
 The capture register is the read-return FIFO entry itself and sits where the read bus leaves the macro rows, so the bus crossing has no stage of its own. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
 
-The second-to-last row is open. When a new read replaces a stream whose last macro read is still in its hold cycle, a fill word that needs that bank goes to the skid register. The skid register and the next fill word for the bank then take it in turn, so a first word in that bank waits two cycles. The pipeline model found this case (see Ordering models). In slow mode it still fits, but in fast mode it misses edge 14 by up to 2 ns at the worst alignment of both crossings. The bench runs have not hit this alignment.
+When a new read replaces a stream whose last macro read is still in its hold cycle, that read is cancelled: its bank's clock is not held and its word, which carries the old tag, is not pushed. A fill word that needs the bank then writes straight in, so the new read waits at most the one cycle of the row above. Without the cancel the skid register and the next fill word would take the bank in turn and the first word would miss edge 14 by up to 2 ns in fast mode (see Ordering models).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -532,7 +529,7 @@ Ordering models
 
 The ordering between the prefetch buffer, the write-combining buffer and the scheduler was checked in Murphi before the RTL was written. ``make model`` builds both models with rumur and runs them outside CI, and a run that passes five minutes fails. The figures below are from ``make model`` on the current models.
 
-The message model (``model/ordering.m``) has the front end, the dispatcher, both buffers, the scheduler and the DRAM, at two lines of two sectors, two prefetch lines, one write-combining line, command, write data and read-return FIFOs of two entries, a scheduler queue of two, two tags, four host transactions and a free-running refresh. It checks that a read returns the latest write, that words come in burst order, that only one fill is in flight, that every clock branch opens when it has work, and that the core settles with every branch closed once the host goes quiet. Data is kept for one location only, which is enough because the two lines are symmetric under next-line prefetch. A stop and the next read's start can fire one after the other, so the message model also covers a read that replaces a stream. The pipeline model (``model/prefetch_pipeline.m``) steps the prefetch buffer one clock edge at a time with its tag table, sector valid bits, pending miss, registered invalidation, fill state, skid registers and macro hold cycles, at two lines of two sectors (four words) and a read-return FIFO of three. It follows the block's rules: a read may start at any edge and replaces a running stream, a stream issues no macro read at an edge that stops or replaces it, words in flight keep the old tag, a miss takes its victim one edge after the lookup, and an invalidation is applied one edge after the write. Next-line prefetch lookups are free to happen at any edge at which the fill engine is idle. It checks that a valid sector holds current data, that a captured word of the current read is the line's latest data, that no line is held twice, that no macro is clocked between a read and its capture, that no fill word is lost and that no entry is pushed into a full FIFO. It also checks that a hit's first word is captured within five edges of rd_start, or six when the read replaced a stream with a word in flight, given room in the read-return FIFO for the words in flight and one more.
+The message model (``model/ordering.m``) has the front end, the dispatcher, both buffers, the scheduler and the DRAM, at two lines of two sectors, two prefetch lines, one write-combining line, command, write data and read-return FIFOs of two entries, a scheduler queue of two, two tags, four host transactions and a free-running refresh. It checks that a read returns the latest write, that words come in burst order, that only one fill is in flight, that every clock branch opens when it has work, and that the core settles with every branch closed once the host goes quiet. Data is kept for one location only, which is enough because the two lines are symmetric under next-line prefetch. A stop and the next read's start can fire one after the other, so the message model also covers a read that replaces a stream. The pipeline model (``model/prefetch_pipeline.m``) steps the prefetch buffer one clock edge at a time with its tag table, sector valid bits, pending miss, registered invalidation, fill state, skid registers and macro hold cycles, at two lines of two sectors (four words) and a read-return FIFO of three. It follows the block's rules: a read may start at any edge and replaces a running stream, a stream issues no macro read at an edge that stops or replaces it, words in flight keep the old tag, a miss takes its victim one edge after the lookup, and an invalidation is applied one edge after the write. Next-line prefetch lookups are free to happen at any edge at which the fill engine is idle. It checks that a valid sector holds current data, that a captured word of the current read is the line's latest data, that no line is held twice, that no macro is clocked between a read and its capture, that no fill word is lost and that no entry is pushed into a full FIFO. It also checks that a hit's first word is captured within five edges of rd_start, given room in the read-return FIFO for the words in flight and one more.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +568,7 @@ With each rule removed in turn, the models find these faults (the message model 
      - A fill that ends when its last word arrives leaves that word in a skid register with no fill to write it to.
    * - Hit bound of five edges, tightened to four
      - A hit on the critical sector of a line still being filled waits one cycle behind a fill word.
-   * - Bound of six edges after a replaced stream, tightened to five
+   * - Cancel of a replaced stream's read in its hold cycle
      - A read replaces a stream whose last macro read holds bank 0, the next fill word for bank 0 goes to the skid register, and the new read's word 0 waits for the skid write and the following fill word. Its first word is captured six edges after rd_start.
    * - Victim's valid bits masked while its miss is pending
      - A read of the missed line streams from the victim in the cycle before it takes the new tag and returns the old line's word.
@@ -592,7 +589,7 @@ These are the points the models made us decide:
 * A miss takes its victim one edge after the lookup. In between, the victim is masked from the compare and from the stream, and a lookup of the missed line hits it (see Prefetch lookup and fill).
 * A two-bit tag can be reused only after the earlier transaction's words have left the read path. The model enforces this as an assumption. In the block it holds by timing, because a read stops within a few core cycles of the next command, so its last words reach the front end, and are discarded there, long before a transaction three later takes data at its edge 14.
 * The hit bound holds only when the read-return FIFO has room at the lookup for the words in flight and one more, which the front end's discarding of old-tag entries gives.
-* After a replaced stream the bound is six edges, not five. This is open (see Read-hit latency).
+* A replacing read cancels the old stream's read that is in its hold cycle, so the bound of five edges holds after a replaced stream too (171,632 states, 45 s with four threads).
 
 The models leave out resets, the rate-change sequence (beyond a held scheduler), power-down, byte masks within a sector, write-FIFO overflow (the host model stays inside the allowance), and CR0 burst lengths shorter than a line. The pipeline model also leaves out linear bursts crossing into the next line, the flush step of a fill and the demand queue. A read whose miss cannot be taken at once is not started there, so a second miss during a pending one, and the queue's replacement rule, are covered only by the short_reads run. The message model was cut to four host transactions and two-entry FIFOs to stay under five minutes, so it does not cover sequences that need more transactions or deeper FIFOs to collide.
 
