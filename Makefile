@@ -9,6 +9,7 @@ BUILD := $(ROOT)/build
 all: place
 
 -include flow/flow.mk
+-include flow/route.mk
 -include tb/tb.mk
 -include model/model.mk
 -include scripts/scripts.mk

@@ -147,7 +147,7 @@ foreach gate $gates {
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -159,7 +159,7 @@ proc driver {net} {
 }
 
 proc is_tree_buffer {inst} {
-  return [expr {$inst ne "" && [string match *__clkbuf_* [[$inst getMaster] getName]]}]
+  return [expr {$inst ne "" && [string match *__clk*buf* [[$inst getMaster] getName]]}]
 }
 
 # The net at the top of a chain of tree buffers.
@@ -280,6 +280,108 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+# branch balance
+# Registers on the always-on branches miss the root gate and part of the tree depth, the
+# gated branches differ in depth, and an SRAM adds its own gate and wires. The early roots
+# get clock delay cells, and each SRAM gate moves up the register tree, until every mean
+# arrival at the slow corner is within 0.2 ns of the latest gated branch's.
+proc clock_driver {iterm} {
+  return [driver [tree_root [$iterm getNet]]]
+}
+
+proc mean_arrivals {} {
+  set sums {}
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      lappend pins {*}[get_pins [$inst getName]/clk0] {*}[get_pins [$inst getName]/clk1]
+    }
+  }
+  foreach pin $pins {
+    set root [clock_driver [sta::sta_to_db_pin $pin]]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$root eq "" || $path eq "NULL"} {
+      continue
+    }
+    dict lappend sums [$root getName] [$path arrival]
+  }
+  set means {}
+  dict for {root arrivals} $sums {
+    dict set means $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e9}]
+  }
+  return $means
+}
+
+proc mean_of {means names} {
+  set values {}
+  foreach name $names {
+    lappend values [dict get $means $name]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A root with early registers gets a delay cell in front of its first tree buffer: the
+# longer cell while the gap is wide, the shorter one after that.
+proc delay_root {driver early} {
+  set root [lindex [root_buffers $driver] 0]
+  set cell [expr {$early > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkdlybuf4s15_2"}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell $cell \
+    -location [lmap value [$root getLocation] {expr {$value / double($dbu)}}] \
+    -buffer_name [$driver getName]_delay -net_name [$driver getName]_delay
+}
+
+set core_gates {u_clocks.u_fifo_gate.u_icg u_clocks.u_pb_gate.u_icg u_clocks.u_wcb_gate.u_icg u_clocks.u_sched_gate.u_icg}
+set sram_gates {}
+foreach {iterm net} $held {
+  if {![string match u_clocks.* [[$iterm getInst] getName]]} {
+    lappend sram_gates [$iterm getInst]
+  }
+}
+set sram_gates [lsort -unique $sram_gates]
+set margin 0.2
+for {set round 0} {$round < 8} {incr round} {
+  # The arrivals are read from the timing graph, which the slack report brings up to date.
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set means [mean_arrivals]
+  set core_target 0.0
+  foreach gate $core_gates {
+    set core_target [expr {max($core_target, [dict get $means $gate])}]
+  }
+  set roots [list u_clocks.u_core_mux.u_nand_out.u_nand $core_target]
+  foreach gate $core_gates {
+    lappend roots $gate $core_target
+  }
+  lappend roots u_clocks.u_hb_mux.u_nand_out.u_nand [dict get $means u_clocks.u_hb_gate.u_icg]
+  set moved 0
+  foreach {name target} $roots {
+    set early [expr {$target - [dict get $means $name]}]
+    puts [format "Balance round %d: %s %.3f ns early" $round $name $early]
+    if {$early > $margin} {
+      delay_root [$block findInst $name] $early
+      incr moved
+    }
+  }
+  foreach gate $sram_gates {
+    set late [expr {[dict get $means [$gate getName]] - $core_target}]
+    puts [format "Balance round %d: %s %.3f ns late" $round [$gate getName] $late]
+    set clock_pin [$gate findITerm CLK]
+    set above [driver [$clock_pin getNet]]
+    if {$late > $margin && [is_tree_buffer $above]} {
+      set net [[$above findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
 detailed_placement
 check_placement -verbose
 report_clock_skew

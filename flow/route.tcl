@@ -14,29 +14,40 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $flow_dir/reports
 
 # layers
-# Signals stay on met1 to met4, where met4 also carries the grid's straps. met1 and met2
-# lose most of their tracks to the rails and to pin access next to the SRAMs, so their
-# capacity is cut further than the kit's flat 0.2.
+# Signals stay on met1 to met4, where met4 also carries the grid's straps. The tag
+# compare in the middle of the channel needs most of the vertical tracks there, so met2
+# keeps more of its capacity than the kit's flat 0.2 gives it. With 0.45 on met1 and 0.35
+# on met2, the first passes of global routing left three times the overflow.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # global route
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+# A route that keeps some overflow still goes on to detailed routing, which reports what
+# is left as violations.
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 
 # repair with global-route parasitics
-global_route -start_incremental
+# Each repair runs outside the incremental mode of global routing. Inside it, every new
+# hold buffer is routed again at once, and a hold repair of 900 endpoints had not ended
+# after 15 minutes. Only the nets that legalisation moves are routed again.
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

@@ -37,4 +37,14 @@ standard cells without taps, fill or macros.
      - not run
      - 37,204, 430,045
 
-Records: `r01_place.rst`, `r02_place.rst`.
+   * - r03_cts
+     - 4f32d0e
+     - global route (stopped in repair)
+     - -1.485 / +0.869
+     - -26.9 / 0
+     - -0.168 (ff, slow mode); -3.48 (ss, shift)
+     - 0
+     - not run
+     - not reported
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`.

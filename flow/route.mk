@@ -1,0 +1,90 @@
+# Flow stages after placement: clock tree, routing and GDS, then the full sign-off run
+
+ROUTE_THREADS := 6
+ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
+ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
+
+.PHONY: cts route gds signoff clock-tree clock-tree-case
+
+# clock tree and post-tree repair
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_2_detail.odb $(ROUTE_INPUTS) flow/cts.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# global and detailed routing, antenna diodes, fill
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/4_cts.odb $(ROUTE_INPUTS) flow/route.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_route.log flow/route.tcl
+
+route: $(FLOW_DIR)/5_route.odb
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, so the DEF is written
+# beside it. A LEF that KLayout does not find leaves vias and cells empty, with warnings
+# only, so any warning fails the rule.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
+GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
+
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/5_route.odb $(GDS_LEFS) FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
+	cp $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/5_route.def $(FLOW_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+	klayout -zz -rd design_name=pollucite_hbb -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/final_gds.log; exit 1)
+	! grep -E "^Warning|ERROR" $(FLOW_DIR)/final_gds.log
+
+gds: $(FLOW_DIR)/final.gds
+
+# clock tree targets
+# DB is the database after the tree, or the final one, and SPEF its extracted parasitics.
+# Each mode runs in its own session at the slow corner.
+CLOCK_TREE_DIR := $(BUILD)/clocktree
+CLOCK_TREE_DB = $(if $(filter command line,$(origin DB)),$(DB),$(FLOW_DIR)/4_cts.odb)
+CLOCK_TREE_OPENROAD := openroad -no_init -threads 1 -exit
+
+clock-tree: scripts/clock_tree.tcl constraints/fast.sdc constraints/slow.sdc
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@status=0; \
+	for mode in fast slow; do \
+	  log=$(CLOCK_TREE_DIR)/$$mode.log; \
+	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_MODE=$$mode CLOCK_TREE_SDC=constraints/$$mode.sdc \
+	    CLOCK_TREE_SPEF=$(SPEF) $(CLOCK_TREE_OPENROAD) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(clock-tree:|Error|\[ERROR)" $$log; \
+	  grep -q "^clock-tree: PASS $$mode$$" $$log || status=1; \
+	done; \
+	exit $$status
+
+# The case loads the prefetch branch with 2 pF, which must fail the core insertion target.
+CLOCK_TREE_CASE := tests/cases/clock_tree_loaded_branch.sdc
+
+clock-tree-case: scripts/clock_tree.tcl $(CLOCK_TREE_CASE)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@log=$(CLOCK_TREE_DIR)/case.log; \
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_MODE=fast CLOCK_TREE_SDC=$(CLOCK_TREE_CASE) \
+	  $(CLOCK_TREE_OPENROAD) scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(clock-tree:|Error|\[ERROR)" $$log; \
+	test $$status -eq 1 && grep -q "^clock-tree: FAIL fast core insertion .* is over 3.5 ns" $$log
+
+# full sign-off from a clean checkout
+# Every check runs, and the target fails if any of them fails.
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/pollucite_hbb.toml --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) mux-phase || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) mux-gating DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/5_route.spef || status=1; \
+	$(MAKE) clock-tree DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/5_route.spef || status=1; \
+	exit $$status
