@@ -49,6 +49,7 @@ module phb_tb_host (
   int first_cycle = -1;
   int last_cycle = -1;
   bit gap = 0;
+  bit gap_any = 0;
   int line_words = 64;
   logic [15:0] last_data = '0;
 
@@ -100,6 +101,7 @@ module phb_tb_host (
         first_cycle = -1;
         last_cycle = -1;
         gap = 0;
+        gap_any = 0;
         touched.delete();
       end
     end else if (hb_cs_n) begin
@@ -203,8 +205,11 @@ module phb_tb_host (
     end
     if (first_cycle < 0)
       first_cycle = cycle_index;
-    else if (cycle_index != last_cycle + 1 && words < line_words)
-      gap = 1;
+    else if (cycle_index != last_cycle + 1) begin
+      gap_any = 1;
+      if (words < line_words)
+        gap = 1;
+    end
     last_cycle = cycle_index;
     last_data = hb_dq_out;
     words++;

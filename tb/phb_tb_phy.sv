@@ -577,7 +577,8 @@ module phb_tb_phy (
     end
   endfunction
 
-  // DFI outputs change only at rising edges of the selected PHY clock, or when dfi_rst_n asserts
+  // DFI outputs change only at rising edges of the selected PHY clock, or when dfi_rst_n asserts.
+  // The core clock stops in reset, so outputs without a reset (dfi_frequency) hold their value.
   realtime fast_rise = 0;
   realtime slow_rise = 0;
   realtime reset_fall = 0;
@@ -585,11 +586,13 @@ module phb_tb_phy (
   always @(posedge dfi_slow) slow_rise = $realtime;
   always @(negedge dfi_rst_n) reset_fall = $realtime;
   always @(dfi_address_p0 or dfi_bank_p0 or dfi_ras_n_p0 or dfi_cas_n_p0 or dfi_we_n_p0 or dfi_cs_n_p0
-           or dfi_cke_p0 or dfi_odt_p0 or dfi_wrdata_en_p0 or dfi_wrdata_p0 or dfi_wrdata_p1 or dfi_rddata_en_p0
-           or dfi_init_start or dfi_frequency)
+           or dfi_cke_p0 or dfi_odt_p0 or dfi_reset_n_p0 or dfi_wrdata_en_p0 or dfi_wrdata_p0 or dfi_wrdata_p1
+           or dfi_rddata_en_p0 or dfi_init_start or dfi_frequency)
     if (dfi_rst_n && phy_state != IN_RESET && $realtime != reset_fall && !(window || changing) &&
         $realtime != (slow ? slow_rise : fast_rise))
       fail($sformatf("DFI output changed away from a rising edge of %s", slow ? "dfi_slow" : "dfi_fast"));
+    else if (!dfi_rst_n && $realtime != reset_fall)
+      fail("DFI output changed while dfi_rst_n is low");
 
   // checks at the end of a run
   function automatic void final_checks();

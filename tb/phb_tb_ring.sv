@@ -30,7 +30,10 @@ module phb_tb_ring (
     -> cycle_end;
   end
 
-  always @(negedge ring_rst_n) echo_known = 0;
+  always @(negedge ring_rst_n) begin
+    echo_known = 0;
+    config_bits = 4'b1100;
+  end
 
   task automatic cycles(int count);
     repeat (count) @(cycle_end);

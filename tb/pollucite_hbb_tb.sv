@@ -367,6 +367,39 @@ module pollucite_hbb_tb;
     hits_checked++;
   endtask
 
+  // A read that must stream from cycle 14 without a gap, across a line boundary too
+  task automatic read_unbroken(logic [25:0] ha, int count, bit linear, string what);
+    int seen;
+    int first;
+    bit gapped;
+    bit interrupted;
+    u_host.read(1'b0, linear, {6'd0, ha}, count, read_timeout, gap_edges(), seen, first, gapped, interrupted);
+    if (interrupted)
+      return;
+    if (seen < count)
+      fail($sformatf("%s: read at HA %07h got %0d of %0d words", what, ha, seen, count));
+    else if (first != 14)
+      fail($sformatf("%s: read at HA %07h gave its first word in cycle %0d, expected 14", what, ha, first));
+    else if (u_host.gap_any)
+      fail($sformatf("%s: read at HA %07h held the strobe between words", what, ha));
+    hits_checked++;
+  endtask
+
+  // A read that must miss, which shows that its line was not prefetched
+  task automatic read_missing(logic [25:0] ha, int count, string what);
+    int seen;
+    int first;
+    bit gapped;
+    bit interrupted;
+    u_host.read(1'b0, 1'b0, {6'd0, ha}, count, read_timeout, gap_edges(), seen, first, gapped, interrupted);
+    if (interrupted)
+      return;
+    if (seen < count)
+      fail($sformatf("%s: read at HA %07h got %0d of %0d words", what, ha, seen, count));
+    else if (first == 14)
+      fail($sformatf("%s: read at HA %07h hit, so its line was fetched ahead", what, ha));
+  endtask
+
   // DRAM fills of one line logged since a given fill
   function automatic int fills_of(int line, int from);
     int count;
@@ -439,7 +472,7 @@ module pollucite_hbb_tb;
   endtask
 
   // power-up, with the ring's rate as the clock mux's boot rate
-  task automatic boot(bit slow = 0, logic [3:0] config_bits = CONFIG_DEFAULT);
+  task automatic boot(bit slow = 0, logic [3:0] config_bits = CONFIG_DEFAULT, bit ring_last = 0);
     #1;
     hb_rst_n = 1'b0;
     dfi_rst_n = 1'b0;
@@ -447,19 +480,26 @@ module pollucite_hbb_tb;
     boot_slow = slow;
     hb_half = (slow ? 20.0 : fast_period) / 2.0;
     #200;
-    @(posedge ring_ck);
-    #1;
-    ring_rst_n = 1'b1;
-    u_ring.cycles(3);
-    u_ring.checking = 1;
-    if (config_bits != CONFIG_DEFAULT)
-      u_ring.write_config(config_bits);
+    if (!ring_last) begin
+      release_ring_reset();
+      u_ring.checking = 1;
+      if (config_bits != CONFIG_DEFAULT)
+        u_ring.write_config(config_bits);
+    end
     @(posedge hb_ck);
     #1;
     hb_rst_n = 1'b1;
     dfi_rst_n = 1'b1;
     u_host.cycles(3);
     u_host.checking = 1;
+
+    // The core comes out of reset while the ring is still in reset, so its first configuration
+    // fetch must wait for the ring and take the ring's reset values.
+    if (ring_last) begin
+      idle(600.0);
+      release_ring_reset();
+      u_ring.checking = 1;
+    end
     wait_ready();
   endtask
 
@@ -487,6 +527,14 @@ module pollucite_hbb_tb;
     #1;
     dfi_rst_n = 1'b1;
     u_host.cycles(3);
+  endtask
+
+  // dfi_rst_n rises late in the low phase of dfi_slow, so that a mux still passing dfi_slow
+  // would take the core out of reset on dfi_slow edges before it switches to dfi_fast
+  task automatic release_dfi_reset_low_slow();
+    @(negedge dfi_slow);
+    #9.5;
+    dfi_rst_n = 1'b1;
   endtask
 
   task automatic release_ring_reset();
@@ -726,6 +774,49 @@ module pollucite_hbb_tb;
       read_memory(line_address(line + 1, 0), 64);
       read_memory(line_address(other + 1, 0), 64);
     end
+
+    // Next-line prefetch. A linear read that misses L fetches L+1 behind it, so a later linear read
+    // of L runs into L+1 without a gap. The first read stops early in L, so that its own stream
+    // never reaches L+1.
+    for (int i = 0; i < 4; i++) begin
+      int line;
+      line = line_at(66 + i, 6, 2 * i);
+      read_memory(line_address(line, i), 4, 1'b1);
+      idle(1500.0);
+      read_unbroken(line_address(line, 48), 32, 1'b1, "prefetch");
+    end
+
+    // The same while a linear read of a resident line L waits at its last word as the prefetch of X+1
+    // falls due. L+1 is resident, so the crossing hits and the prefetch of X+1 must still follow it.
+    // hb_ck runs at 50 MHz here, so that the stream waits at word 15 for most of the latency.
+    set_hb_period(20.0);
+    for (int i = 0; i < 12; i++) begin
+      int line;
+      int other;
+      line = line_at(70 + i, 2, 8);
+      other = line_at(70 + i, 3, 8);
+      read_memory(line_address(other, 0), 64);
+      read_memory(line_address(other + 1, 0), 64);
+      idle(400.0);
+      read_memory(line_address(line, 0), 0, 1'b1);
+      u_host.cycles(i);
+      read_memory(line_address(other, 28), 40, 1'b1);
+      idle(1500.0);
+      read_unbroken(line_address(line + 1, 8 * (i % 8)), 8, 1'b0, "prefetch behind a crossing");
+    end
+    set_hb_period(fast_period);
+
+    // With prefetch_enable at 0 the next line is not fetched
+    u_ring.write_config(4'b0100);
+    idle(1000.0);
+    for (int i = 0; i < 2; i++) begin
+      int line;
+      line = line_at(96 + i, 4, 5);
+      read_memory(line_address(line, 2), 4, 1'b1);
+      idle(1500.0);
+      read_missing(line_address(line + 1, 0), 8, "prefetch disabled");
+    end
+    u_ring.write_config(CONFIG_DEFAULT);
   endtask
 
   // R2: one-word writes with a stride of one line at the full host rate, read back, no overflow
@@ -877,7 +968,7 @@ module pollucite_hbb_tb;
     lines.push_back(line_at(40, 4, 4));
     lines.push_back(line_at(40, 4, 5));
     lines.push_back(line_at(41, 6, 0));
-    boot();
+    boot(0, CONFIG_DEFAULT, 1);
     write_line(lines[0]);
     read_memory(line_address(lines[0], 0), 64);
     read_memory(line_address(lines[1], 0), 64);
@@ -927,6 +1018,8 @@ module pollucite_hbb_tb;
     release_ring_reset();
     u_ring.check_status(4'b1000, 4'b1111);
     read_memory(line_address(lines[1], 0), 64, 1'b0, 1'b1);
+    if (u_phy.changes_done != 0 || u_phy.slow)
+      fail("rate changed although the ring asked for fast throughout");
   endtask
 
   // traffic during a rate change: resident reads, writes to a few lines, reads that miss
@@ -971,6 +1064,14 @@ module pollucite_hbb_tb;
   // R3: rate changes both ways under traffic, then one that exceeds the write allowance
   task automatic test_rate();
     int changes;
+    int clean_line;
+    realtime access_ns;
+    realtime deadline;
+    realtime clean_read_ns;
+    realtime request_ns;
+    realtime park_ns;
+    int self_refreshes;
+    clean_line = line_at(62, 1, 0);
     for (int i = 0; i < 18; i++)
       rate_lines.push_back(line_at(50 + i / 8, i % 8, i % 16));
     boot();
@@ -1009,6 +1110,16 @@ module pollucite_hbb_tb;
     read_memory(line_address(rate_lines[16], 9), 0);
     write_memory(line_address(rate_lines[16], 9), 2);
     u_phy.relock_cycles = 40;
+
+    // Once the DRAM is back the backlog drains one sector every 6 cycles. Writes into the same sector
+    // of those lines, in the reverse of their order, then meet drains in progress while the mask
+    // register holds that sector of another line.
+    access_ns = u_phy.last_access_ns;
+    deadline = $realtime + 60000.0;
+    while ((u_phy.in_self_refresh || u_phy.last_access_ns == access_ns) && $realtime < deadline)
+      u_host.cycles(1);
+    for (int i = 21; i >= 10; i--)
+      write_memory(line_address(line_at(56 + i / 8, i % 8, 3), (5 * i + 1) % 8), 1, 1'b0, 1'b0, 1 + i % 4);
     wait_rate(1, 1, 60000.0);
     read_memory(line_address(rate_lines[16], 0), 64);
     read_memory(line_address(rate_lines[17], 0), 64);
@@ -1018,8 +1129,28 @@ module pollucite_hbb_tb;
     repeat (12)
       rate_traffic();
 
+    // The change back to fast is asked for in the middle of long linear writes. The drain before
+    // self-refresh covers the lines that are dirty at the request, and must not wait for the lines
+    // written after it.
     expect_status(4'b0000, 4'b0100);
-    u_ring.write_config(CONFIG_DEFAULT);
+    self_refreshes = u_phy.self_refreshes;
+    park_ns = -1.0;
+    fork
+      begin
+        u_host.cycles(100);
+        u_ring.write_config(CONFIG_DEFAULT);
+        request_ns = $realtime;
+      end
+      for (int i = 0; i < 3; i++)
+        write_memory(line_address(line_at(63, 2 * i, 0), 0), 256, 1'b1);
+      begin
+        wait (u_phy.self_refreshes != self_refreshes);
+        park_ns = $realtime;
+      end
+    join
+    if (park_ns < 0.0 || park_ns - request_ns > 5000.0)
+      fail($sformatf("rate: self-refresh %0.0f ns after the request to fast, while the host kept writing",
+                     park_ns - request_ns));
     wait_rate(0, 1, 60000.0);
     if (u_phy.changes_done != changes + 2 || u_phy.slow)
       fail("PHY did not see one change back to the fast rate");
@@ -1058,11 +1189,39 @@ module pollucite_hbb_tb;
     u_ring.write_config(CONFIG_SLOW);
     wait_parked(changes);
     phb_ref_model::lossy = 1;
-    for (int i = 0; i < 72; i++)
-      write_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
+    for (int i = 0; i < 72; i++) begin
+      // A read miss of a clean line once all but one buffer line are dirty
+      if (i == 31) begin
+        clean_read_ns = $realtime;
+        read_memory(line_address(clean_line, 20), 0);
+      end
+
+      // A long linear write once the buffer is full. Its entries back up, the write data FIFO fills
+      // and its last entry waits in the packer until the DRAM is back. The last word is in lane 3, so
+      // the packer's next address is already in another core word while the entry waits.
+      if (i == 32)
+        write_memory(line_address(line_at(61, 0, 0), 5), 6 * 64 - 1, 1'b1);
+      else
+        write_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
+    end
     phb_ref_model::lossy = 0;
     wait_rate(1, 0, 60000.0);
     u_phy.relock_cycles = 40;
+
+    // The miss of a line that the buffer does not hold needs no flush. Its fill request is already
+    // waiting when the DRAM comes back, so it goes ahead of every drain that piled up meanwhile.
+    if (!u_phy.fill_start_ns.exists(clean_line)) begin
+      fail("rate: no fill of the clean line read while the DRAM was parked");
+    end else begin
+      int ahead;
+      ahead = 0;
+      foreach (u_phy.sector_write_ns[sector])
+        if (u_phy.sector_write_ns[sector] > clean_read_ns &&
+            u_phy.sector_write_ns[sector] < u_phy.fill_start_ns[clean_line])
+          ahead++;
+      if (ahead > 0)
+        fail($sformatf("rate: %0d sectors of other lines drained ahead of the fill of a clean line", ahead));
+    end
     settle_status(1, 1);
     for (int i = 0; i < 72; i += 9)
       read_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
@@ -1116,6 +1275,29 @@ module pollucite_hbb_tb;
     if (u_phy.power_downs != power_downs)
       fail("power-down entered after dfi_rst_n, so pd_enable = 0 was lost");
     u_ring.check_status(4'b1001, 4'b1111);
+
+    // A ring reset alone leaves the core slow. The dfi_rst_n after it starts the mux on the ring's
+    // rate, which is now fast, while the mux had been passing dfi_slow. The reset waits for the
+    // core to finish fetching the last update, which it would otherwise take as the reset values.
+    idle(1000.0);
+    ring_rst_n = 1'b0;
+    #140;
+    release_ring_reset();
+    idle(1000.0);
+    if (u_phy.slow != 1'b1 || u_phy.changes_done != 0)
+      fail($sformatf("rate changed after a ring reset alone: PHY made %0d changes and is %s", u_phy.changes_done,
+                     u_phy.slow ? "slow" : "fast"));
+    dram_reset_begin();
+    boot_slow = 1'b0;
+    #300;
+    release_dfi_reset_low_slow();
+    u_host.cycles(4);
+    wait_ready();
+    set_hb_period(fast_period);
+    settle_status(0, 0);
+    read_memory(line_address(lines[2], 40), 16, 1'b0, 1'b0, 5000);
+    idle(400.0);
+    read_memory(line_address(lines[2], 44), 8, 1'b0, 1'b1);
   endtask
 
   // Did the refresh come after the fill of L, before the write to L+1, and ahead of any fill of L+1?
@@ -1280,6 +1462,21 @@ module pollucite_hbb_tb;
     note($sformatf("coherence: the abandoned miss waited behind a refresh in %0d of 6 attempts", behind));
     if (behind == 0)
       fail("coherence: no abandoned miss waited behind a refresh");
+
+    // A one-word write to X+1 accepted around the cycle in which the prefetch of X+1 looks up its line.
+    // The gap steps the write along the lookup one hb_ck clock at a time, three times over. When the
+    // write meets the miss, the line must be freed, or the next read of X+1 waits for a fill that
+    // never comes.
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      int line;
+      int gap;
+      line = line_at(150 + attempt / 8, 5, 2 * (attempt % 8));
+      gap = 12 + attempt % 16;
+      read_memory(line_address(line, 52), 0, 1'b1);
+      u_host.cycles(gap);
+      write_memory(line_address(line + 1, 9 + attempt), 1);
+      read_memory(line_address(line + 1, 8), 8);
+    end
   endtask
 
   // mixed seeded traffic over more lines than the prefetch buffer holds
