@@ -542,7 +542,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset is 
    * - dfi_rst_n
      - Every core unit, the mux enables and both link resets are reset. Both buffers lose their contents and the DRAM contents are undefined. During the reset the front end answers register transactions, returns no word for a memory read (strobe held from cycle 14) and discards memory writes. After it, the mux starts on the ring's rate, the configuration is copied again from the ring, and the scheduler waits for dfi_init_complete before its first command. CR1 bit 3 is 0 until then.
    * - ring_rst_n
-     - The ring registers are reset. The core keeps its copy of the configuration until the next update.
+     - The ring registers are reset. The core keeps its copy of the configuration until the next update. A ring reset that lands during a handover, while the core is copying, gives the core the ring's reset values.
 
 The first access after any reset ends is served normally: a transaction may start at the third edge after hb_rst_n or dfi_rst_n rises, and a memory access after dfi_rst_n is served once the DRAM is ready (a read before then holds the strobe until the DRAM is ready).
 
