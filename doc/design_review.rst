@@ -119,7 +119,7 @@ The plan with the fixes above was reviewed again, with the ordering models at ha
      - hb_rst_n during idle left the FIFO pointers out of step, because the core side was gated and could not see the reset.
      - serious
      - Fixed. The link resets assert asynchronously on both sides, so both sides of every FIFO empty without a clock.
-     - reset_hb
+     - reset_hb: after 3 us idle with the DRAM in power-down, hb_rst_n pulses with chip select high, then one write and two reads are checked
    * - S4
      - The clock mux's glitch protection was never timed in any mode, because case analysis on the enables removes the clock-gating checks at the NANDs.
      - serious

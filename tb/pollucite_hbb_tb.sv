@@ -902,6 +902,21 @@ module pollucite_hbb_tb;
     release_hb_reset();
     read_memory(line_address(lines[3] + 1, 0), 8, 1'b1);
     read_memory(line_address(lines[0], 0), 64, 1'b0, 1'b1);
+
+    // hb_rst_n while idle: the core branches are gated and the DRAM is in power-down, so
+    // the core side of each FIFO must be cleared with no clock. The next transactions are
+    // one new write and one read, and nothing of the old pointers may come back.
+    idle(3000.0);
+    if (!u_phy.in_power_down) begin
+      fail("reset_hb: DRAM not in power-down before the idle reset");
+    end
+    #3.1;
+    hb_rst_n = 1'b0;
+    #41;
+    release_hb_reset();
+    write_memory(line_address(lines[2], 6), 2);
+    read_memory(line_address(lines[2], 0), 16);
+    read_memory(line_address(lines[1], 0), 64, 1'b0, 1'b1);
     settle_status(0, 0);
   endtask
 
