@@ -317,7 +317,7 @@ The core is a 1.6:1 rectangle, long side east-west, at 46% utilization counting 
    W = \sqrt{1.6\,A_{core}}, \qquad
    H = \sqrt{A_{core} / 1.6}
 
-As an example, S = 0.45 mm² gives a core of about 2,860 by 1,790 um. The floorplan script computes the outline from the synthesized area with this formula. The north macro row needs 3 × 683 + 480 + 3 × 60 + 60 = 2,769 um of width, which fits any outline with S above about 0.30 mm². The channel between the rows is H − 834 um tall.
+The floorplan script computes the outline from the synthesized area with this formula. The synthesis of the current RTL with 48 prefetch lines gives S = 0.339 mm² (run r02_place), so the core is 2,788.98 by 1,740.80 um (4.855 mm²) inside a die of 2,809.10 by 1,769.84 um. The die keeps about 10 um around the core on the west, east and north edges for the port-1 ties of the macros, and 19 um at the south, which puts the SRAM top edges 0.8 um above the 6.9 um routing grid. The outline is not fixed until RTL freeze. The north macro row needs 3 × 683 + 480 + 3 × 60 + 60 = 2,769 um of width, which fits any outline with S above about 0.30 mm². The channel between the rows is H − 834 um tall.
 
 Read-hit latency
 ~~~~~~~~~~~~~~~~
