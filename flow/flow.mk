@@ -113,7 +113,7 @@ timing-report: $(PLACED_DB)
 CI_PLACED_DB := $(FLOW_DIR)/3_1_global.odb
 
 ci:
-	signoff run signoff/pollucite_hbb.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/pollucite_hbb.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) global-place
 	signoff run signoff/pollucite_hbb.toml --early $(CI_PLACED_DB) --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-fails PLACED_DB=$(CI_PLACED_DB)
