@@ -40,6 +40,44 @@ proc port_net {name} {
   return $net
 }
 
+# A net with no load and no port is destroyed, and so is each cell that then drives
+# nothing, back through its inputs.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach cell $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$cell getITerms] {
+      set input [$iterm getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set used 1
+      } else {
+        lappend inputs $input
+      }
+    }
+    if {!$used} {
+      puts "Removed [$cell getName], which drove only a dead net"
+      odb::dbInst_destroy $cell
+      foreach input $inputs {
+        remove_dead_net $input
+      }
+    }
+  }
+}
+
 set port_index 0
 foreach {domain setting} $scan_chains {
   set clock [dict get $setting clock]
@@ -96,10 +134,16 @@ foreach {domain setting} $scan_chains {
       }
     }
 
-    # The RTL ties scan_out low, so the port leaves the tie net for the last Q.
+    # The RTL ties scan_out low, so the port leaves its tie buffer's net for the last Q.
+    # That net keeps the port's name, and a netlist written later would join the two
+    # again, so the net goes with the cells that only it used.
     set scan_out [$block findBTerm "scan_out\[$port_index\]"]
+    set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
+    if {$tie_net ne "NULL"} {
+      remove_dead_net $tie_net
+    }
     puts "Scan chain $port_index ($domain): [llength $members] flops"
     incr port_index
   }
