@@ -57,9 +57,12 @@ foreach inst [$block getInsts] {
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_target / $core_aspect)}]
 set core_width [expr {$core_aspect * $core_height}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
-puts [format "Synthesized cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_target]
+puts [format "Synthesized cells %.0f um2, macros %.0f um2, core target %.0f um2, %.0f by %.0f rows and sites" \
+  $cell_area $macro_area $core_target [expr {round($core_height / $row_height)}] [expr {round($core_width / $site_width)}]]
+
+# The outline was fixed at RTL freeze from this formula and the frozen synthesis.
+set rows $core_rows
+set sites $core_sites
 
 # die and core
 # The upper edges of the SRAMs are set 0.8 um above a multiple of 6.9 um from the die

@@ -51,6 +51,64 @@ proc split_net {net tile} {
   }
 }
 
+# The register that drives an output port through buffers and inverters only, or "".
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc pull_port_registers {inset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set register [port_register $bterm]
+    if {$register eq ""} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$register getBBox] getDX]
+    set x [expr {min(max($x, [$core xMin] + int($inset * $dbu)), [$core xMax] - int($inset * $dbu) - $width)}]
+    set y [expr {min(max($y, [$core yMin] + int($inset * $dbu)), [$core yMax] - int($inset * $dbu))}]
+    $register setLocation $x $y
+    incr moved
+  }
+  puts "Port registers moved to their edges: $moved"
+  if {$moved == 0} {
+    error "no output port is driven by a register through buffers"
+  }
+}
+
 if {$step eq "global"} {
   read_db $flow_dir/2_3_pdn.odb
 } else {
@@ -86,6 +144,13 @@ if {$step eq "global"} {
 
   # timing-driven placement
   global_placement -timing_driven -skip_initial_place -density $place_density
+
+  # port registers
+  # Output budgets count from the clock pin, so the tree's insertion delay is spent
+  # inside them (Pollucite-HBB architecture, port budgets). Placement times ideal clocks
+  # and leaves some output registers hundreds of microns inland, so each register that
+  # drives an output port, through buffers only, moves to the port's edge of the core.
+  pull_port_registers $port_register_inset
 
   # scan chains
   source flow/stitch.tcl

@@ -6,6 +6,10 @@ set core_utilization 0.46
 set core_aspect 1.6
 set core_margin 10.0
 
+# The outline fixed at RTL freeze: 640 rows of 6,063 sites, a core of 2,788.98 by 1,740.80 um.
+set core_rows 640
+set core_sites 6063
+
 # macro rows
 # Each row is listed from the east corner. Port 0 faces the central channel, so the
 # north row stands upright and the south row is mirrored about the x axis.
@@ -48,6 +52,8 @@ set scan_stripe 50.0
 
 # placement
 set place_density 0.50
+# Registers that drive output ports stand this far inside the core's edge.
+set port_register_inset 5.0
 set wide_net_loads 500
 set wide_net_tile 120.0
 
