@@ -411,4 +411,4 @@ report_worst_slack -min
 report_clock_skew
 check_constrained
 check_supplies
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_2_fast.odb

@@ -1,17 +1,25 @@
 # Flow stages after placement: clock tree, routing and GDS, then the full sign-off run
 
-ROUTE_THREADS := 6
+ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 
 .PHONY: cts route gds signoff clock-tree clock-tree-case
 
 # clock tree and post-tree repair
-$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_2_detail.odb $(ROUTE_INPUTS) flow/cts.tcl FORCE
+# The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
+# each in a session of its own, and a last fast pass repairs what those changed.
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_2_detail.odb $(ROUTE_INPUTS) flow/cts.tcl flow/mode_repair.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
-	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_1_cts.log flow/cts.tcl
+	MODE=shift INPUT_DB=$(FLOW_DIR)/4_2_fast.odb OUTPUT_DB=$(FLOW_DIR)/4_3_shift.odb \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_3_shift.log flow/mode_repair.tcl
+	MODE=slow INPUT_DB=$(FLOW_DIR)/4_3_shift.odb OUTPUT_DB=$(FLOW_DIR)/4_4_slow.odb \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_4_slow.log flow/mode_repair.tcl
+	MODE=fast INPUT_DB=$(FLOW_DIR)/4_4_slow.odb OUTPUT_DB=$(FLOW_DIR)/4_cts.odb \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_5_fast.log flow/mode_repair.tcl
 
 cts: $(FLOW_DIR)/4_cts.odb
 

@@ -29,6 +29,8 @@ set_global_routing_layer_adjustment met4 0.1
 # is left as violations.
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+write_db $flow_dir/5_0_grt.odb
+write_guides $flow_dir/5_0_grt.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
