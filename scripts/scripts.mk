@@ -1,3 +1,4 @@
 include scripts/sim.mk
 include scripts/timing.mk
 include scripts/picture.mk
+include scripts/layout.mk

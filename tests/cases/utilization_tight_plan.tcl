@@ -1,0 +1,5 @@
+# A plan whose ceiling sits below the starting utilization, which every layout breaks
+
+set plan_die {2809.10 1769.84}
+set plan_core {2788.98 1740.80}
+set plan_utilization_max 0.40
