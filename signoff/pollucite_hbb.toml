@@ -71,3 +71,87 @@ reason = "a due refresh is taken before the next queue entry, and the count stop
 module = "phb_scheduler"
 text = ["end else if (command_wait == 0) begin"]
 reason = "command_wait is loaded only when a maintenance command issues, and that operation ends only once it is back at zero, so a new operation always finds it at zero"
+
+# Netlist structure
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_address_p1", "dfi_bank_p1", "dfi_ras_n_p1", "dfi_cas_n_p1", "dfi_we_n_p1", "dfi_cs_n_p1"]
+reason = "at 1:2 every command goes on phase 0, and phase 1 carries a deselect (DFI 3.1, command interface)"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_frequency[1]", "dfi_frequency[2]", "dfi_frequency[3]", "dfi_frequency[4]"]
+reason = "the block uses two PHY frequencies, 0 and 1, so the upper bits of the frequency index stay 0"
+
+[[allow]]
+what = "constant_output"
+names = ["hb_rwds_out[0]"]
+reason = "read data leaves on the rising hb_ck edge only, so the falling-edge half of the strobe is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata_valid_p1"]
+reason = "the PHY returns both phases of a read together, so the datapath takes phase 0's valid; phase 1's is read only by an assertion"
+
+# Clock-domain crossings
+# Entries with an explicit destination come before the wider ones that share a source.
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["dfi_rst_n", "hb_rst_n", "ring_rst_n"]
+reason = "scan_mode routes each reset pin straight to its domain's flops, past the synchronizers; the tester holds the resets high during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_q"]
+to = ["u_fe.u_registers.u_clear_overflow_sync.meta"]
+reason = "the ring's clear_overflow bit is a level, taken into hb_ck by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.config_q"]
+to = ["u_dram_ctl.sel_slow", "u_dram_ctl.rate_slow", "u_dram_ctl.frequency_slow"]
+reason = "the ring's rate bit loads the rate registers only while the core reset holds them, through their asynchronous load; from the synchronized release on they hold their own value"
+
+[[crossing]]
+scheme = "other"
+from = ["u_dram_ctl.sel_slow", "u_ring.config_q[0]"]
+to = ["u_clocks.u_core_mux.en_fast_meta", "u_clocks.u_core_mux.en_slow_meta"]
+reason = "the clock mux's select is the sequencer's rate, or the ring's rate while the core is in reset; at the reset's release both hold the same value, and the rate changes only in the rate-change sequence, with the DRAM in self-refresh, so each PHY clock's enable synchronizer sees one clean edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_mux.mux_fast_active", "u_clocks.u_core_mux.mux_slow_active"]
+to = ["u_clocks.u_core_mux.en_fast_meta", "u_clocks.u_core_mux.en_slow_meta", "u_dram_ctl.u_sync_fast_active.meta", "u_dram_ctl.u_sync_slow_active.meta"]
+gated_by = ["u_dram_ctl.sel_slow", "u_ring.config_q[0]", "u_clocks.u_core_reset.rst_n"]
+reason = "each PHY clock's mux enable is synchronized on that clock's falling edge from the other enable and the select, which is the clock mux's select; the sequencer reads both enables through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wptr_gray", "u_cmd_fifo.wptr_bin[2]", "u_cmd_fifo.rptr_gray", "u_cmd_fifo.rptr_bin[2]",
+        "u_wdat_fifo.wptr_gray", "u_wdat_fifo.wptr_bin[4]", "u_wdat_fifo.rptr_gray", "u_wdat_fifo.rptr_bin[4]",
+        "u_rret_fifo.wptr_gray", "u_rret_fifo.wptr_bin[3]", "u_rret_fifo.rptr_gray", "u_rret_fifo.rptr_bin[3]"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; synthesis merges each pointer's top Gray bit with the binary count's equal top bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.config_get", "u_ring.config_put", "u_ring.config_pending", "u_dram_ctl.dram_ready", "u_dram_ctl.rate_busy",
+        "u_dram_ctl.rate_slow", "u_fe.host_active", "u_fe.u_registers.write_overflow"]
+reason = "handshake and status levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage", "u_wdat_fifo.storage", "u_rret_fifo.storage"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and stay unchanged until the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold"]
+reason = "the ring holds the configuration word still while config_put is raised, and the core loads it only after its synchronizer has seen config_put"
+
+[[crossing]]
+scheme = "reset"
+from = ["dfi_rst_n", "hb_rst_n", "ring_rst_n", "u_clocks.u_core_reset.rst_n"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
