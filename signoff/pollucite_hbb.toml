@@ -155,3 +155,12 @@ reason = "the ring holds the configuration word still while config_put is raised
 scheme = "reset"
 from = ["dfi_rst_n", "hb_rst_n", "ring_rst_n", "u_clocks.u_core_reset.rst_n"]
 reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+
+# Register names
+# Synthesis maps the prefetch tag array as three banks of sixteen lines, whose bit names
+# do not follow the RTL's line index, and merges registers that always hold equal values.
+
+[[retimed]]
+registers = ["u_pb.u_tags.line_tag", "u_pb.u_tags.sector_valid", "u_pb.u_tags.allocated", "u_pb.u_tags.miss_pending",
+             "u_pb.u_stream.stream_index", "u_pb.u_data.skid_word"]
+reason = "synthesis renames the prefetch tag array by bank and merges equal registers, so these have no register of the same name and meaning in the final netlist"
