@@ -2,3 +2,4 @@ include scripts/sim.mk
 include scripts/timing.mk
 include scripts/picture.mk
 include scripts/layout.mk
+include scripts/gate_sim.mk
