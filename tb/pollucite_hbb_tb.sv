@@ -247,9 +247,10 @@ module pollucite_hbb_tb;
     .ring_out(ring_out)
   );
 
-  // scan_out is tied low in functional mode
+  // scan_out is tied low in the RTL but follows the chains' last flops after scan insertion,
+  // so outside scan mode it need only be known
   always @(negedge hb_ck)
-    if (u_host.checking && scan_out !== 8'h00)
+    if (u_host.checking && $isunknown(scan_out))
       fail($sformatf("scan_out = %02h outside scan mode", scan_out));
 
   // configuration bits of the ring: [0] rate slow, [1] clear overflow, [2] power-down enable, [3] prefetch enable
