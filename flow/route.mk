@@ -87,12 +87,22 @@ clock-tree-case: scripts/clock_tree.tcl $(CLOCK_TREE_CASE)
 	test $$status -eq 1 && grep -q "^clock-tree: FAIL fast core insertion .* is over 3.5 ns" $$log
 
 # full sign-off from a clean checkout
-# Every check runs, and the target fails if any of them fails.
+# The sign-off run, then the project's own checks on the final database, its netlist and
+# its extracted parasitics. Every check runs, and the target fails if any of them fails.
+FINAL_DB := $(FLOW_DIR)/final.odb
+FINAL_SPEF := $(FLOW_DIR)/5_route.spef
+FINAL_NETLIST := $(BUILD)/gatesim/build_flow_final/netlist.v
+
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/pollucite_hbb.toml --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) clock-tree DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) idle-power DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) mux-phase || status=1; \
+	$(MAKE) utilization DB=$(FINAL_DB) || status=1; \
+	$(MAKE) scan-flush DB=$(FINAL_DB) || status=1; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) mux-gating DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/5_route.spef || status=1; \
-	$(MAKE) clock-tree DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/5_route.spef || status=1; \
+	$(MAKE) $(FINAL_NETLIST) DB=$(FINAL_DB) && $(MAKE) fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) mux-gating DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
+	echo "signoff: own checks and sign-off run exit $$status"; \
 	exit $$status
