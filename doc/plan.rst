@@ -317,7 +317,7 @@ The core is a 1.6:1 rectangle, long side east-west, at 46% utilization counting 
    W = \sqrt{1.6\,A_{core}}, \qquad
    H = \sqrt{A_{core} / 1.6}
 
-The floorplan script computes the outline from the synthesized area with this formula. The synthesis of the current RTL with 48 prefetch lines gives S = 0.339 mm² (run r02_place), so the core is 2,788.98 by 1,740.80 um (4.855 mm²) inside a die of 2,809.10 by 1,769.84 um. The die keeps about 10 um around the core on the west, east and north edges for the port-1 ties of the macros, and 19 um at the south, which puts the SRAM top edges 0.8 um above the 6.9 um routing grid. The outline is not fixed until RTL freeze. The north macro row needs 3 × 683 + 480 + 3 × 60 + 60 = 2,769 um of width, which fits any outline with S above about 0.30 mm². The channel between the rows is H − 834 um tall.
+The synthesis of the frozen RTL with 48 prefetch lines gives S = 0.339 mm² (run r02_place), so the core is 2,788.98 by 1,740.80 um (4.855 mm²) inside a die of 2,809.10 by 1,769.84 um. The die keeps about 10 um around the core on the west, east and north edges for the port-1 ties of the macros, and 19 um at the south, which puts the SRAM top edges 0.8 um above the 6.9 um routing grid. The outline was fixed at RTL freeze (see below). The north macro row needs 3 × 683 + 480 + 3 × 60 + 60 = 2,769 um of width, which fits any outline with S above about 0.30 mm². The channel between the rows is H − 834 um tall.
 
 Read-hit latency
 ~~~~~~~~~~~~~~~~
@@ -596,4 +596,22 @@ The models leave out resets, the rate-change sequence (beyond a held scheduler),
 RTL freeze
 ----------
 
-The outline is fixed at RTL freeze, when its figures from the first synthesis join the locked limits. The RTL has not been declared frozen yet, so the outline still follows the synthesized area by the formula above.
+The RTL is frozen as of commit 4f32d0e, the state that the first full layout pass was built from. Its synthesis gives S = 0.339 mm² (338,699 um² of cells, 33,178 cells), so the formula above gives a core of 4.862 mm². The floorplan takes the nearest row count that keeps the SRAM top edges 0.8 um above the 6.9 um grid, and the outline is now fixed in the flow's settings rather than computed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um²)
+   * - Die
+     - 2,809.10
+     - 1,769.84
+     - 4,971,658
+   * - Core (640 rows of 6,063 sites)
+     - 2,788.98
+     - 1,740.80
+     - 4,855,056
+
+Cells and macros fill 46.1% of this core at the floorplan. The utilization script holds the final layout, with taps, to at most 60%, which leaves room for the tree and the hold buffers on four routing layers. Any later RTL change needs a reason from a sign-off report, a review or a failing test, and its commit names that reason.

@@ -24,6 +24,15 @@ set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# electrical repair
+# repair_design with global-route parasitics had not passed its first net after 16 minutes
+# on this block, so slew, capacitance and long wires are repaired here on placement
+# estimates, after the tree stage's buffers, and timing is judged on the extracted routes.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
 # global route
 # A route that keeps some overflow still goes on to detailed routing, which reports what
 # is left as violations.
@@ -31,25 +40,6 @@ global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 write_db $flow_dir/5_0_grt.odb
 write_guides $flow_dir/5_0_grt.guide
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-
-# repair with global-route parasitics
-# Each repair runs outside the incremental mode of global routing. Inside it, every new
-# hold buffer is routed again at once, and a hold repair of 900 endpoints had not ended
-# after 15 minutes. Only the nets that legalisation moves are routed again.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
