@@ -23,12 +23,18 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-# global and detailed routing, antenna diodes, fill
+# global routing with antenna diodes, then detailed routing, fill and extraction
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/4_cts.odb $(ROUTE_INPUTS) flow/route.tcl FORCE
 	$(input_hash)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.hash
-	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_route.log flow/route.tcl
+$(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/route.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_1_route.log flow/route.tcl
+
+$(FLOW_DIR)/detail_route.hash: $(FLOW_DIR)/5_1_global.odb $(ROUTE_INPUTS) flow/route_detail.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_2_route.log flow/route_detail.tcl
 
 route: $(FLOW_DIR)/5_route.odb
 

@@ -1,4 +1,4 @@
-# Routing: global route with repair and antenna diodes, detailed route, fill
+# Global routing and antenna diodes
 
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
@@ -51,36 +51,3 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_guides $flow_dir/5_1_route.guide
 write_db $flow_dir/5_1_global.odb
-
-# detailed route
-detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -droute_end_iter 64 -verbose 1
-
-# A diode added after detailed routing needs its net routed again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
-
-# fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-check_supplies
-
-# The database and DEF are written before any extraction, which drops the router's patches.
-write_db $flow_dir/5_route.odb
-write_def $flow_dir/5_route.def
-
-# extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
-report_worst_slack -max
-report_tns
-report_worst_slack -min

@@ -14,3 +14,11 @@ picture:
 	  -rd png_file=$(abspath $(PNG)) -rd lefs="$(PICTURE_LEFS)"
 	rm -f $(abspath $(PNG)).gds
 	@test -s $(PNG)
+
+# routed picture from the GDS: make gds-picture GDS=build/flow/final.gds PNG=runs/NAME.png
+.PHONY: gds-picture
+gds-picture:
+	@test -f "$(GDS)" || (echo "gds-picture: no GDS=$(GDS)"; exit 1)
+	@mkdir -p $(dir $(PNG))
+	klayout -zz -r scripts/gds_picture.py -rd gds_file=$(GDS) -rd png_file=$(abspath $(PNG))
+	@test -s $(PNG)
