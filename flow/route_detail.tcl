@@ -15,10 +15,10 @@ read_guides $flow_dir/5_1_route.guide
 file mkdir $flow_dir/reports
 
 # detailed route
-# The first full pass stops after the router's first iteration: at these global-route
+# The first full pass stops after the router's iterations 0 and 1: at these global-route
 # adjustments the channel between the macro rows does not converge (101,577 violations,
-# mostly met1 and met2 shorts, after 30 minutes), so the layout is judged as it stands
-# and the congestion is the next pass's work.
+# mostly met1 and met2 shorts, after the 30 minutes of iteration 0), so the layout is
+# judged as it stands and the congestion is the next pass's work.
 set route_iterations 1
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
