@@ -61,6 +61,20 @@ if {![regexp {vcd\s+([0-9]+)} $annotation -> annotated] || ![regexp {unannotated
   fail "$state: unparsed activity annotation: [string trim $annotation]"
 }
 
+# Antenna diodes have no function, so the simulated netlist leaves them out and their
+# pins get no activity. They are taken out of the unannotated count.
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *__diode_* [[$inst getMaster] getName]]} {
+    incr diodes
+  }
+}
+if {$diodes > $unannotated} {
+  fail "$state: $diodes antenna diodes but only $unannotated unannotated pins"
+}
+set unannotated [expr {$unannotated - $diodes}]
+puts "idle-power: $state: $diodes antenna diode pins left out of the activity count"
+
 # power by group
 # The SRAM macros are left out, so the figure is the standard cells' alone.
 set report_file [file rootname $::env(IDLE_POWER_RESULT)].json
