@@ -82,7 +82,7 @@ foreach entry $unknown {
     fault "control output $port is $bits at $time ns"
   }
 }
-puts "Data outputs (hb_dq_out, dfi_wrdata_p0, dfi_wrdata_p1) are listed but not judged."
+puts "Data outputs (hb_dq_out, dfi_wrdata_p0, dfi_wrdata_p1, scan_out) are listed but not judged."
 
 if {[llength $faults] > 0} {
   foreach message $faults {

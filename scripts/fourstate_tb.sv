@@ -227,7 +227,7 @@ module phb_fourstate_tb;
       sample("dfi_wrdata_p0", dfi_wrdata_p0, 32, core_armed, 1);
       sample("dfi_wrdata_p1", dfi_wrdata_p1, 32, core_armed, 1);
       sample("ring_out", ring_out, 1, ring_armed, 0);
-      sample("scan_out", scan_out, 8, all_armed, 0);
+      sample("scan_out", scan_out, 8, all_armed, 1);
     end
   end
 
