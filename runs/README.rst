@@ -47,4 +47,16 @@ standard cells without taps, fill or macros.
      - not run
      - not reported
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`.
+   * - r04_signoff
+     - 4f32d0e (frozen)
+     - GDS, whole sign-off run (SIGNOFF FAIL), detailed routing stopped after two iterations
+     - -5.986 / -3.028 at ss (tt +1.211 / +1.211)
+     - -2,669 / -27.4
+     - -0.148 fast and slow; -1.771 shift (ss)
+     - 0 (global); 33,941 router markers
+     - 14,842 markers, 725 LVS shorts
+     - 39,835, 521,593 (sign-off area, diodes included)
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`. From r04 on,
+timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
+without taps, fill and antenna diodes.
