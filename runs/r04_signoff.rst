@@ -3,7 +3,8 @@ r04_signoff: first full pass to GDS and the whole sign-off run
 
 RTL 4f32d0e (frozen), flow and configuration as of commit b55ee05, ``make place``, ``make cts``,
 ``make route`` and ``make gds`` on 8 threads, then ``signoff run`` in every mode at
-both corners. The layout is complete but not clean, and the run's verdict is
+its slow, typical and fast corners. The layout is complete but not clean, and the
+run's verdict is
 SIGNOFF FAIL: 22 checks passed and routing, antenna, drc, lvs, slack, clocks and
 electrical failed.
 
