@@ -142,3 +142,10 @@ max = 64
 [[goal]]
 figure = "bench_fill_core_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 46% utilization of the synthesized cells and the seven
+# macros, 1.6:1, long side east-west; die 2,809.10 by 1,769.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 4971600
+max = 4971700
