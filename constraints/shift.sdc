@@ -19,13 +19,18 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # environment
 source [file join [file dirname [info script]] environment.sdc]
 
+# shift state
+# During shift the tester holds scan_en high and every reset pin inactive, so each scan
+# flop takes SCD, every root gate is open and no reset synchronizer moves.
+set reset_names {hb_rst_n dfi_rst_n ring_rst_n}
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports $reset_names]
+
 # ports
 # The tester times every pin as it times the scan pins.
-set reset_names {hb_rst_n dfi_rst_n ring_rst_n}
-set reset_ports [get_ports $reset_names]
 set tester_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni $reset_names} {
+  if {[get_full_name $port] ni [concat $reset_names scan_en]} {
     lappend tester_inputs $port
   }
 }
@@ -33,6 +38,26 @@ set_input_delay -clock scan_ck -max 22.0 $tester_inputs
 set_input_delay -clock scan_ck -min 0.0 $tester_inputs
 set_output_delay -clock scan_ck -max 22.0 [all_outputs]
 set_output_delay -clock scan_ck -min 0.0 [all_outputs]
+
+# functional data pins
+# With scan_en high a scan flop takes SCD and a clock gate passes every edge, but the
+# kit's views keep the D, DE and GATE checks unconditional. The paths into those pins
+# are capture paths, which shift does not use, so they are not timed here.
+set capture_pins {}
+foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*"] {
+  foreach name {D DE} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} {
+      lappend capture_pins $pin
+    }
+  }
+}
+foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
+  lappend capture_pins [get_pins [get_full_name $cell]/GATE]
+}
+if {[llength $capture_pins]} {
+  set_false_path -to $capture_pins
+}
 
 # core clock mux
 # The enable flops sample the rate select and each other's enable on the falling edge of
@@ -45,9 +70,3 @@ set_false_path -hold -to $mux_first_stages
 set mux_status_first_stages [get_pins {u_dram_ctl.u_sync_fast_active.meta*/D u_dram_ctl.u_sync_slow_active.meta*/D}]
 set_max_delay 10.0 -ignore_clock_latency -to $mux_status_first_stages
 set_false_path -hold -to $mux_status_first_stages
-
-# resets
-# scan_mode routes each reset pin straight to the flops of its domain, and to the mux's own
-# synchronizers on the PHY clocks. It is asserted asynchronously and held to 10 ns.
-set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports

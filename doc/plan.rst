@@ -362,7 +362,7 @@ A hit must deliver its first word in cycle 14 after the last command-address wor
      - 140
      - 280
 
-The capture register is the read-return FIFO entry itself and sits where the read bus leaves the macro rows, so the bus crossing has no stage of its own. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
+The capture register is the read-return FIFO entry itself, placed with the front end, so the bus crossing has no stage of its own and takes the macro read's second cycle. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
 
 When a new read replaces a stream whose last macro read is still in its hold cycle, that read is cancelled: its bank's clock is not held and its word, which carries the old tag, is not pushed. A fill word that needs the bank then writes straight in, so the new read waits at most the one cycle of the row above. Without the cancel the skid register and the next fill word would take the bank in turn and the first word would miss edge 14 by up to 2 ns in fast mode (see Ordering models).
 
@@ -508,7 +508,19 @@ Floorplan
 
 The macros stand in two rows flush with the north and south core edges, with their port-0 edges facing the central channel and 60 um between neighbours. Both rows start 60 um in from the east core edge. The north row holds P0, P1, W0 and M, from the east corner. The south row holds P2, P3 and W1, from the east corner, which leaves the south-west corner for the ring, configuration and scan logic. Port 1's tie pins lie on the top and right macro edges, so the die keeps a margin of about 10 um around the core.
 
-The channel between the rows is about 960 um tall. The front end and the hb_ck sides of the FIFOs take its west end, the DFI datapath and scheduler its east end, and the tags of both buffers the middle. The fill path is therefore next to the PHY. The read-return bus and the drain bus each cross the long axis once and are registered where they leave the macro rows. Soft blockages keep cells out of the gaps between macros.
+The channel between the rows is about 900 um tall. The front end and the hb_ck sides of the FIFOs take its west end, the DFI datapath and scheduler its east end, and the tags of both buffers the middle. The fill path is therefore next to the PHY. The read-return bus and the drain bus each cross the long axis once. Soft blockages keep cells out of the gaps between macros.
+
+The placer does not find the west end by itself. In run r04_signoff the read-return words stood at the east edge, 2 mm from the front end that reads them, and the crossing path into the front end's output register took 12.7 ns against its 10 ns bound. Global placement therefore holds the front end, the hb_ck sides of the three FIFOs (the command and write data words and their write pointers, and the read-return read pointer) and the read-return words in an exclusive region at the west end of the channel, together with every cell whose loads or drivers all belong to that group. The region spans the channel's height less 20 um at each side and is as wide as the group's cell area needs at 90% of the placement density. It is removed after global placement. The read-return words are written from the macro read, which has two core cycles (24 ns), so the bus crosses the channel on that path rather than on the 10 ns crossing.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Cells take about 0.43 mm² after placement and about 0.50 mm² after the tree and repair, in a channel of about 2.9 mm² outside the macros. Spread evenly they would fill 15% of it, which would stretch every net, so the target density is set by the routing that a region at that density can carry. Global routing of run r04_signoff needed 5.97 m of wire. The four signal layers give 7.7 um of track per um² (pitches 0.34, 0.46, 0.68 and 0.92 um), and 5.2 um per um² after the layer adjustments below. At density d the wire lies over 0.43 mm² / d, so the demand is 13.9 d um per um². Keeping it within 80% of the supply gives d ≤ 0.30, which is the target density. At the 0.50 of run r04_signoff the demand was 7.0 um per um², and detailed routing did not converge. Placement is routability-driven as well as timing-driven, and local inflation is capped at a density of 0.60.
+
+Routing
+~~~~~~~
+
+Global routing already counts the grid's straps and vias and the macros as blockages, so the layer adjustments hold back only what pin access and the detailed router need. On met1 the rails and the cells' pin access points leave a little over half of the tracks (0.45 held back). Every met1 pin is reached through met2, so met2 keeps 0.35. met3 and met4 carry longer wires with few vias and keep 0.15 each. Placement reads the same values. In run r04_signoff met1 and met2 were held back by only 0.30 and 0.15, and the detailed router's shorts and spacing errors lay on those two layers.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 
@@ -517,12 +529,16 @@ Power
 
 The grid has met1 rails and straps on met4 and met5, and the met5 straps are the block's supply pins. Over the macros, met5 straps connect to the macros' met4 supply pins. Static IR drop must stay at or below 3% on each rail, with 6 mW for each 512x32 and 4 mW for each 256x32 macro, because the macro models carry no power.
 
+The met4 straps are as sparse as the drop allows, because each one is joined to the met1 rails of its net in every row by a via stack through met2 and met3, where the channel needs its tracks. In run r04_signoff the standard cells drew about 65 mW on the sustained workload (107.0 mW in all, of which 41.9 mW is the macro estimate), which at 1.60 V is 41 mA over 640 rows of 2.79 mm, or 23 nA per um of rail. We take five times that, 0.12 uA/um, for the densest rows and for bursts of activity. A met1 rail of 0.48 um has 0.26 ohm/um, and a rail fed by straps of its own net at a pitch P drops j r P²/8 at its middle. We give the rails a third of the 3% budget, 16 mV, and keep a tenfold margin on that, which allows P up to sqrt(8 × 1.6 mV / (0.12 uA/um × 0.26 ohm/um)) = 640 um. The rows in the gaps between the north macros end at both macros and carry the port-1 ties, so a VDD and VSS pair stands in the middle of each gap, and the pairs repeat at half the macro step, 371.55 um. Each rail then drops at most 0.54 mV (0.03%), and the grid has about 4,800 via stacks to the rails instead of about 65,000 with the earlier strap every 13.6 um. The met5 straps stay at a 27.2 um pitch, since met5 carries no signals. Sign-off's IR check reads the whole grid with the macro estimates.
+
 Idle standard-cell power (hb_cs_n high, DRAM in power-down, clocks running, fast mode) must be at most 15% of the sustained-read figure. This needs every gated branch closed at its root while idle, and it is why the wake rules above keep only the always-on logic and the refresh path running. The DRAM control enters power-down after 16 idle cycles with pd_enable set.
 
 Test
 ----
 
 Scan replaces every flop except the mux's four enable flops and the flops of their two reset synchronizers, which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
+
+Shift mode is timed with scan_en high and every reset pin inactive, as the tester holds them, so it times scan_in to the first flop of each chain, each link along a chain and the last flop to scan_out, at the 22 ns port budget. The scan flops' D and DE pins and the clock gates' GATE pins are not timed in shift mode, because with scan_en high each flop takes SCD and each gate passes every edge, while the kit's views keep those checks unconditional. The scan flush run shows that every chain shifts. Capture, where scan_en falls for one scan_ck edge and paths between the core, hb_ck and ring_ck trees are captured, is a test mode that the specification does not list, and it is not timed. Its patterns must allow for the skew between the trees.
 
 Ordering models
 ---------------

@@ -129,26 +129,6 @@ while {[llength $pending]} {
 }
 puts "Clock nets: [join $clock_nets {, }]"
 
-# held gates
-# The tree builder puts clock gates on trees of their own, apart from the registers,
-# and clocks them early. They are taken off their nets for the build. The root gates then
-# go back on the mux outputs, and each SRAM gate joins the register tree one level above
-# the leaf that clocks the nearest register, which makes up for the gate's own delay.
-set held {}
-foreach gate $gates {
-  set iterm [$gate findITerm CLK]
-  lappend held $iterm [$iterm getNet]
-  $iterm disconnect
-}
-
-# tree
-# Non-default rules stay off the tree's nets, since repair after the tree stops on them
-# (ODB-0445) and global routing can fail on them during repair (GRT-0183).
-clock_tree_synthesis -clk_nets $clock_nets \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
-
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -170,62 +150,10 @@ proc tree_root {net} {
   return $net
 }
 
-proc nearest_register {point root} {
-  lassign $point x y
-  set best ""
-  set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [$inst isBlock] ||
-        [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {($best eq "" || $distance < $best_distance) && [tree_root [$clock_pin getNet]] eq $root} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-foreach {iterm net} $held {
-  set inst [$iterm getInst]
-  if {![string match u_clocks.* [$inst getName]]} {
-    set register [nearest_register [$inst getLocation] $net]
-    set net [[$register findITerm CLK] getNet]
-    if {[is_tree_buffer [driver $net]]} {
-      set net [[[driver $net] findITerm A] getNet]
-    }
-  }
-  $iterm connect $net
-  puts "Clock gate [$inst getName] on [$net getName]"
-}
-
-# The first tree buffer below each given cell, if any.
-proc root_buffers {insts} {
-  set found {}
-  foreach inst $insts {
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [is_tree_buffer [$iterm getInst]]} {
-          lappend found [$iterm getInst]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # core clock roots
-# The tree builder moves each tree's driver to its root, so the mux, the root gates and
-# the first buffer below each are placed at the core sinks' centroid after the build.
-# The enable and reset synchronizer flops of each PHY clock stand in the rows beside
-# their NAND.
+# The mux and the root gates stand at the core sinks' centroid, with the enable and reset
+# synchronizer flops of each PHY clock in the rows beside their NAND. The hb_ck mux and
+# the front end's gate stand at the hb_ck sinks' centroid.
 lassign $core_center center_x center_y
 set column_width [expr {int(12.0 * $dbu)}]
 set mux_cells [concat [find_insts u_clocks.u_core_mux.u_nand_out.u_nand] [find_insts u_clocks.u_core_mux.u_nand_scan.u_nand]]
@@ -234,17 +162,224 @@ foreach branch {fifo pb wcb sched} {
   lappend root_gates {*}[find_insts u_clocks.u_${branch}_gate.u_icg]
 }
 place_column [concat $mux_cells $root_gates] $core_center
-place_column [root_buffers [concat $mux_cells $root_gates]] [list [expr {$center_x + 2 * $column_width}] $center_y]
 place_column [concat [find_insts u_clocks.u_core_mux.u_nand_fast.u_nand] [find_insts u_clocks.u_core_mux.u_fast_reset.*] \
   [find_insts u_clocks.u_core_mux.*_fast_*]] [list [expr {$center_x + $column_width}] $center_y]
 place_column [concat [find_insts u_clocks.u_core_mux.u_nand_slow.u_nand] [find_insts u_clocks.u_core_mux.u_slow_reset.*] \
   [find_insts u_clocks.u_core_mux.*_slow_*]] [list [expr {$center_x - $column_width}] $center_y]
-
-# hb_ck roots
-# The test mux and the front end's gate go to the centroid of the hb_ck sinks.
 set hb_cells [concat [find_insts u_clocks.u_hb_mux.*] [find_insts u_clocks.u_hb_gate.u_icg]]
 place_column $hb_cells $hb_center
-place_column [root_buffers $hb_cells] [list [expr {[lindex $hb_center 0] + $column_width}] [lindex $hb_center 1]]
+detailed_placement
+
+# held gates
+# The SRAM clock gates are taken off their branches while the tree is built. Each then
+# stands midway between its macros' clock pins and drives them directly, and the gate
+# with its wire to the macros takes the place of the group and leaf buffers.
+set held {}
+foreach gate $gates {
+  if {![string match u_clocks.* [$gate getName]]} {
+    set iterm [$gate findITerm CLK]
+    lappend held $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# top levels
+# Each branch gets three levels of placed buffers: two at its root gate, each driving one
+# half of the branch's sinks, four for each half at the centroids of its quarters, and
+# leaf buffers that each clock a group of at most leaf_sinks registers. Every split is
+# at the median across the longer side of the group. A group of few
+# sinks is not split, and its buffer drives a single buffer below. The always-on registers
+# of each mux output get a buffer in place of the root gate, so that every branch has the
+# same number of cells between the mux and its registers. The tree builder makes only the
+# ring_ck tree.
+set top_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_stand_in sky130_fd_sc_hd__clkbuf_4
+set leaf_sinks 32
+
+proc point_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves of a list of {iterm x y}, split at the median across the longer side.
+proc halves {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc centroid {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+proc add_buffer {master name input point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Groups of at most size members, split at medians.
+proc leaf_groups {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set groups {}
+  foreach half [halves $members] {
+    lappend groups {*}[leaf_groups $half $size]
+  }
+  return $groups
+}
+
+# Builds the levels below a branch net, down to its registers.
+proc build_top_levels {net name root_point stand_in} {
+  global top_buffer leaf_sinks
+  set members {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend members [list $iterm {*}[point_of $iterm]]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "branch $name has no sinks"
+  }
+  foreach member $members {
+    [lindex $member 0] disconnect
+  }
+  set input $net
+  if {$stand_in ne ""} {
+    set input [add_buffer $stand_in ${name}_root_stand_in $net $root_point]
+  }
+
+  # roots
+  # Two root buffers at the gate share a gated branch between them, one half each. The
+  # always-on registers are few, so their branch keeps one root and one group, whose
+  # buffer stands at their centroid.
+  if {$stand_in eq ""} {
+    set halves_of_branch [halves $members]
+    set splits 2
+  } else {
+    set halves_of_branch [list $members]
+    set splits 0
+  }
+  set group_index 0
+  set leaf_count 0
+  set root_index 0
+  foreach half $halves_of_branch {
+    set root [add_buffer $top_buffer ${name}_top_0_$root_index $input $root_point]
+    incr root_index
+
+    # quarters of each half
+    set groups [list $half]
+    for {set split 0} {$split < $splits} {incr split} {
+      set parts {}
+      foreach group $groups {
+        if {[llength $group] > $leaf_sinks} {
+          lappend parts {*}[halves $group]
+        } else {
+          lappend parts $group
+        }
+      }
+      set groups $parts
+    }
+
+    # leaves
+    foreach group $groups {
+      set group_net [add_buffer $top_buffer ${name}_top_1_$group_index $root [centroid $group]]
+      set leaf_index 0
+      foreach leaf [leaf_groups $group $leaf_sinks] {
+        set leaf_net [add_buffer $top_buffer ${name}_leaf_${group_index}_$leaf_index $group_net [centroid $leaf]]
+        foreach member $leaf {
+          [lindex $member 0] connect $leaf_net
+        }
+        incr leaf_index
+        incr leaf_count
+      }
+      incr group_index
+    }
+  }
+  puts [format "Branch %s: %d sinks, %d roots, %d groups, %d leaves" $name [llength $members] $root_index $group_index $leaf_count]
+}
+
+set branches {
+  core_always u_clocks.u_core_mux.u_nand_out.u_nand Y 1
+  core_fifo u_clocks.u_fifo_gate.u_icg GCLK 0
+  core_pb u_clocks.u_pb_gate.u_icg GCLK 0
+  core_wcb u_clocks.u_wcb_gate.u_icg GCLK 0
+  core_sched u_clocks.u_sched_gate.u_icg GCLK 0
+  hb_always u_clocks.u_hb_mux.u_nand_out.u_nand Y 1
+  hb_fe u_clocks.u_hb_gate.u_icg GCLK 0
+}
+set branch_nets {}
+set branch_of {}
+foreach {name cell pin stand_in} $branches {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "clock root $cell is missing"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  lappend branch_nets [$net getName]
+  dict set branch_of [$net getName] $name
+  set root_point [lrange [point_of [$inst findITerm $pin]] 0 1]
+  build_top_levels $net $name $root_point [expr {$stand_in ? $gate_stand_in : ""}]
+}
+detailed_placement
+check_placement -verbose
+
+# ring_ck tree
+# The remaining clock nets, but for the SRAM gates' outputs, get the builder's tree.
+set sram_nets {}
+foreach {iterm net} $held {
+  lappend sram_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+set other_nets {}
+foreach name $clock_nets {
+  if {$name ni $branch_nets && $name ni $sram_nets} {
+    lappend other_nets $name
+  }
+}
+puts "Clock nets for the tree builder: [join $other_nets {, }]"
+clock_tree_synthesis -clk_nets $other_nets \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# SRAM gates
+# The gates of one branch share a root buffer of their own beside the branch's gate.
+set sram_roots {}
+foreach {iterm net} $held {
+  set inst [$iterm getInst]
+  set branch [dict get $branch_of [$net getName]]
+  if {![dict exists $sram_roots $branch]} {
+    set gate [[$block findInst ${branch}_top_0_0] findITerm A]
+    dict set sram_roots $branch [add_buffer $top_buffer ${branch}_top_0_sram [$gate getNet] \
+      [lrange [point_of $gate] 0 1]]
+  }
+  set pins {}
+  foreach macro_pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$macro_pin getIoType] eq "INPUT"} {
+      lappend pins [list $macro_pin [[$macro_pin getBBox] xCenter] [[$macro_pin getBBox] yCenter]]
+    }
+  }
+  $inst setLocation {*}[centroid $pins]
+  $iterm connect [dict get $sram_roots $branch]
+  puts "Clock gate [$inst getName] on [[dict get $sram_roots $branch] getName], [llength $pins] macro clock pins"
+}
 
 # The builder can leave a buffer outside the core or over an SRAM, next to a port-1
 # clock pin, out of the detailed placer's reach. Such a buffer goes into the core and
@@ -283,105 +418,37 @@ estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 
-# branch balance
-# Registers on the always-on branches miss the root gate and part of the tree depth, the
-# gated branches differ in depth, and an SRAM adds its own gate and wires. The early roots
-# get clock delay cells, and each SRAM gate moves up the register tree, until every mean
-# arrival at the slow corner is within 0.2 ns of the latest gated branch's.
-proc clock_driver {iterm} {
-  return [driver [tree_root [$iterm getNet]]]
-}
-
+# branch arrivals
+# Every branch has the same number of levels above its leaves, so no delay cells are
+# added. The mean arrival of each branch's sinks at the slow corner is reported.
 proc mean_arrivals {} {
   set sums {}
   set pins [all_registers -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isBlock]} {
-      lappend pins {*}[get_pins [$inst getName]/clk0] {*}[get_pins [$inst getName]/clk1]
+      lappend pins {*}[get_pins [$inst getName]/clk0]
     }
   }
   foreach pin $pins {
-    set root [clock_driver [sta::sta_to_db_pin $pin]]
+    set root [tree_root [[sta::sta_to_db_pin $pin] getNet]]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$root eq "" || $path eq "NULL"} {
+    if {$path eq "NULL"} {
       continue
     }
-    dict lappend sums [$root getName] [$path arrival]
+    set name [$root getName]
+    regsub {_top_[0-9]+_[0-9]+$} $name {} name
+    dict lappend sums $name [$path arrival]
   }
-  set means {}
   dict for {root arrivals} $sums {
-    dict set means $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e9}]
+    puts [format "Branch %s: %d sinks, mean arrival %.3f ns, latest %.3f ns" $root [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e9}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e9}]]
   }
-  return $means
 }
 
-proc mean_of {means names} {
-  set values {}
-  foreach name $names {
-    lappend values [dict get $means $name]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# A root with early registers gets a delay cell in front of its first tree buffer: the
-# longer cell while the gap is wide, the shorter one after that.
-proc delay_root {driver early} {
-  set root [lindex [root_buffers $driver] 0]
-  set cell [expr {$early > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkdlybuf4s15_2"}]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -load_pins [get_pins [$root getName]/A] -buffer_cell $cell \
-    -location [lmap value [$root getLocation] {expr {$value / double($dbu)}}] \
-    -buffer_name [$driver getName]_delay -net_name [$driver getName]_delay
-}
-
-set core_gates {u_clocks.u_fifo_gate.u_icg u_clocks.u_pb_gate.u_icg u_clocks.u_wcb_gate.u_icg u_clocks.u_sched_gate.u_icg}
-set sram_gates {}
-foreach {iterm net} $held {
-  if {![string match u_clocks.* [[$iterm getInst] getName]]} {
-    lappend sram_gates [$iterm getInst]
-  }
-}
-set sram_gates [lsort -unique $sram_gates]
-set margin 0.2
-for {set round 0} {$round < 8} {incr round} {
-  # The arrivals are read from the timing graph, which the slack report brings up to date.
-  estimate_parasitics -placement
-  report_worst_slack -max
-  set means [mean_arrivals]
-  set core_target 0.0
-  foreach gate $core_gates {
-    set core_target [expr {max($core_target, [dict get $means $gate])}]
-  }
-  set roots [list u_clocks.u_core_mux.u_nand_out.u_nand $core_target]
-  foreach gate $core_gates {
-    lappend roots $gate $core_target
-  }
-  lappend roots u_clocks.u_hb_mux.u_nand_out.u_nand [dict get $means u_clocks.u_hb_gate.u_icg]
-  set moved 0
-  foreach {name target} $roots {
-    set early [expr {$target - [dict get $means $name]}]
-    puts [format "Balance round %d: %s %.3f ns early" $round $name $early]
-    if {$early > $margin} {
-      delay_root [$block findInst $name] $early
-      incr moved
-    }
-  }
-  foreach gate $sram_gates {
-    set late [expr {[dict get $means [$gate getName]] - $core_target}]
-    puts [format "Balance round %d: %s %.3f ns late" $round [$gate getName] $late]
-    set clock_pin [$gate findITerm CLK]
-    set above [driver [$clock_pin getNet]]
-    if {$late > $margin && [is_tree_buffer $above]} {
-      set net [[$above findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $net
-      incr moved
-    }
-  }
-  if {!$moved} {
-    break
-  }
-}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+mean_arrivals
 detailed_placement
 check_placement -verbose
 report_clock_skew

@@ -6,12 +6,15 @@ set kit_copy $::env(FLOW_DIR)/kit
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # corners
-# The SRAMs have only a typical view, which both corners read.
-define_corners slow fast
+# Sign-off reads hold at the typical corner too. The SRAMs have only a typical view, which
+# every corner reads.
+define_corners slow typical fast
 read_liberty -corner slow $liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner typical $liberty_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty -corner fast $liberty_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach sram $srams {
-  read_liberty -corner slow $kit_copy/${sram}_TT_1p8V_25C.lib
-  read_liberty -corner fast $kit_copy/${sram}_TT_1p8V_25C.lib
+  foreach corner {slow typical fast} {
+    read_liberty -corner $corner $kit_copy/${sram}_TT_1p8V_25C.lib
+  }
 }
 

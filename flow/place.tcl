@@ -121,7 +121,136 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Members of the west region: the cells that the patterns name, then every cell whose
+# loads, or whose drivers, are all members or HyperBus ports.
+proc west_members {patterns} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] 1
+        break
+      }
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "no instance matches the west region's patterns"
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[dict exists $members $name] || [$inst isBlock] || [$master getType] ne "CORE" ||
+          [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+        continue
+      }
+      set loads_inside 1
+      set loads 0
+      set drivers_inside 1
+      set drivers 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+              if {![dict exists $members [[$other getInst] getName]]} {
+                set loads_inside 0
+              }
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            incr loads
+            if {![string match hb_* [$bterm getName]]} {
+              set loads_inside 0
+            }
+          }
+        } elseif {[$iterm isInputSignal]} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              incr drivers
+              if {![dict exists $members [[$other getInst] getName]]} {
+                set drivers_inside 0
+              }
+            }
+          }
+          foreach bterm [$net getBTerms] {
+            incr drivers
+            if {![string match hb_* [$bterm getName]]} {
+              set drivers_inside 0
+            }
+          }
+        }
+      }
+      if {($loads > 0 && $loads_inside) || ($drivers > 0 && $drivers_inside)} {
+        dict set members $name 1
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  return [dict keys $members]
+}
+
 if {$step eq "global"} {
+  # tie cells
+  # Every constant pin gets a tie cell of its own next to it, the SRAMs' port-1 pins too.
+  repair_tie_fanout -separation 2.0 sky130_fd_sc_hd__conb_1/LO
+  repair_tie_fanout -separation 2.0 sky130_fd_sc_hd__conb_1/HI
+
+  # west region
+  # The front end, the hb_ck sides of the crossing FIFOs and the read-return words are kept
+  # at the west end of the channel, between the HyperBus pins and the macro rows, so that
+  # the hb_ck tree stays short and the read-return words sit next to their reader. The
+  # region holds only during global placement.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set members [west_members $west_region_cells]
+  set member_area 0.0
+  foreach name $members {
+    set master [[$block findInst $name] getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set channel_bottom [$core yMin]
+  set channel_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] == [$core yMin]} {
+        set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+      } else {
+        set channel_top [expr {min($channel_top, [$box yMin])}]
+      }
+    }
+  }
+  set margin [expr {int(20.0 * $dbu)}]
+  set region_bottom [expr {$channel_bottom + $margin}]
+  set region_top [expr {$channel_top - $margin}]
+  set region_width [expr {int($member_area / $west_region_density / (($region_top - $region_bottom) / double($dbu)) * $dbu)}]
+  set region_left [expr {[$core xMin] + $margin}]
+  set region [odb::dbRegion_create $block west_region]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $region_left $region_bottom [expr {$region_left + $region_width}] $region_top
+  set group [odb::dbGroup_create $region west_group]
+  foreach name $members {
+    $group addInst [$block findInst $name]
+  }
+  puts [format "West region: %d cells, %.0f um2, %.1f by %.1f um" [llength $members] $member_area \
+    [expr {$region_width / double($dbu)}] [expr {($region_top - $region_bottom) / double($dbu)}]]
+
+  # layer adjustments
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
   # initial placement
   global_placement -skip_nesterov_place -density $place_density
 
@@ -142,8 +271,14 @@ if {$step eq "global"} {
     }
   }
 
-  # timing-driven placement
-  global_placement -timing_driven -skip_initial_place -density $place_density
+  # timing- and routability-driven placement
+  global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
+    -routability_max_density $routability_max_density
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 
   # port registers
   # Output budgets count from the clock pin, so the tree's insertion delay is spent

@@ -4,7 +4,7 @@ ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 
-.PHONY: cts route gds signoff clock-tree clock-tree-case
+.PHONY: cts route eco gds signoff clock-tree clock-tree-case
 
 # clock tree and post-tree repair
 # The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
@@ -23,20 +23,30 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-# global routing with antenna diodes, then detailed routing, fill and extraction
+# global routing with repair and antenna layer jumps, then detailed routing, antenna
+# diodes, fill and extraction
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/4_cts.odb $(ROUTE_INPUTS) flow/route.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/route.hash
 	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_1_route.log flow/route.tcl
 
-$(FLOW_DIR)/detail_route.hash: $(FLOW_DIR)/5_1_global.odb $(ROUTE_INPUTS) flow/route_detail.tcl FORCE
+$(FLOW_DIR)/detail_route.hash: $(FLOW_DIR)/5_1_global.odb $(ROUTE_INPUTS) flow/route_detail.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.hash
 	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_2_route.log flow/route_detail.tcl
 
 route: $(FLOW_DIR)/5_route.odb
+
+# ECO on the routed database: the last timing and electrical repair
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/extract.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_eco.log flow/eco.tcl
+
+eco: $(FLOW_DIR)/6_eco.odb
 
 # GDS
 # The technology file's LEF paths count from the DEF's folder, so the DEF is written
@@ -47,12 +57,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/5_route.odb $(GDS_LEFS) FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_eco.odb $(GDS_LEFS) FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
-	cp $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.odb
-	cp $(FLOW_DIR)/5_route.def $(FLOW_DIR)/final.def
+	cp $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/6_eco.def $(FLOW_DIR)/final.def
+	for rc in max nom min; do cp $(FLOW_DIR)/6_eco_rc$$rc.spef $(FLOW_DIR)/final_rc$$rc.spef; done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
 	klayout -zz -rd design_name=pollucite_hbb -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" \
@@ -96,14 +107,15 @@ clock-tree-case: scripts/clock_tree.tcl $(CLOCK_TREE_CASE)
 # The sign-off run, then the project's own checks on the final database, its netlist and
 # its extracted parasitics. Every check runs, and the target fails if any of them fails.
 FINAL_DB := $(FLOW_DIR)/final.odb
-FINAL_SPEF := $(FLOW_DIR)/5_route.spef
+FINAL_SPEF := $(FLOW_DIR)/final_rcmax.spef
+FINAL_SPEF_TYPICAL := $(FLOW_DIR)/final_rcnom.spef
 FINAL_NETLIST := $(BUILD)/gatesim/build_flow_final/netlist.v
 
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/pollucite_hbb.toml --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) clock-tree DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) idle-power DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) idle-power DB=$(FINAL_DB) SPEF=$(FINAL_SPEF_TYPICAL) || status=1; \
 	$(MAKE) mux-phase || status=1; \
 	$(MAKE) utilization DB=$(FINAL_DB) || status=1; \
 	$(MAKE) scan-flush DB=$(FINAL_DB) || status=1; \

@@ -1,4 +1,4 @@
-# Global routing and antenna diodes
+# Global routing, repair on the routed lengths and antenna layer jumps
 
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
@@ -14,40 +14,47 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $flow_dir/reports
 
 # layers
-# Signals stay on met1 to met4, where met4 also carries the grid's straps. The tag
-# compare in the middle of the channel needs most of the vertical tracks there, so met2
-# keeps more of its capacity than the kit's flat 0.2 gives it. With 0.45 on met1 and 0.35
-# on met2, the first passes of global routing left three times the overflow.
+# Signals stay on met1 to met4, where met4 also carries the grid's straps. The adjustments
+# hold back what pin access and the detailed router need on each layer.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-
-# electrical repair
-# repair_design with global-route parasitics had not passed its first net after 16 minutes
-# on this block, so slew, capacitance and long wires are repaired here on placement
-# estimates, after the tree stage's buffers, and timing is judged on the extracted routes.
-estimate_parasitics -placement
-repair_design
-detailed_placement
-check_placement -verbose
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
-# A route that keeps some overflow still goes on to detailed routing, which reports what
-# is left as violations.
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 write_db $flow_dir/5_0_grt.odb
 write_guides $flow_dir/5_0_grt.guide
 estimate_parasitics -global_routing
+puts "Before repair on global routes:"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+
+# repair on global routes
+# Slew, capacitance and timing are repaired on the routed lengths, and only the nets that
+# repair changes are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+puts "After repair on global routes:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 report_clock_skew
 
 # antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Layer jumps only here. Diodes go in after detailed routing, where the real wires are known.
+repair_antennas -jumper_only
 check_placement -verbose
 write_guides $flow_dir/5_1_route.guide
 write_db $flow_dir/5_1_global.odb

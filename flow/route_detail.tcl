@@ -15,19 +15,15 @@ read_guides $flow_dir/5_1_route.guide
 file mkdir $flow_dir/reports
 
 # detailed route
-# The first full pass stops after the router's iterations 0 and 1: at these global-route
-# adjustments the channel between the macro rows does not converge (101,577 violations,
-# mostly met1 and met2 shorts, after the 30 minutes of iteration 0), so the layout is
-# judged as it stands and the congestion is the next pass's work.
-set route_iterations 1
-detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
-  -droute_end_iter $route_iterations -verbose 1
+# The router runs until it reports no violation or stops improving.
+detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
 
-# A diode added after detailed routing needs its net routed again.
-for {set round 0} {$round < 3 && $route_iterations > 1 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt \
-    -droute_end_iter $route_iterations -verbose 1
+# antennas
+# Nets that still break the kit's ratio get diodes, and the router then mends the wires
+# around them.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
+  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
 
@@ -42,10 +38,9 @@ write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def
 
 # extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
+source flow/extract.tcl
+extract_corners $flow_dir/5_route
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

@@ -37,6 +37,9 @@ set pin_vertical_layer met2
 set rail_layer met1
 set strap_layers {met4 met5}
 set supply_pin_layer met5
+# Longest met4 strap pitch for one net, derived in the plan (Power) from the IR-drop limit
+set strap_pitch_limit 640.0
+set strap_pair_spacing 20.0
 
 # scan
 # Every flop is scanned but the core clock mux's enable and reset synchronizer flops,
@@ -51,7 +54,19 @@ set scan_chains {
 set scan_stripe 50.0
 
 # placement
-set place_density 0.50
+# The target density and the west region are derived in the plan (Floorplan, Placement
+# density).
+set place_density 0.30
+set routability_max_density 0.60
+set west_region_cells {
+  u_fe.* u_clocks.u_hb_*
+  u_cmd_fifo.storage* u_cmd_fifo.wptr* u_cmd_fifo.gen_rptr_sync* u_cmd_fifo.w_ready*
+  u_wdat_fifo.storage* u_wdat_fifo.wptr* u_wdat_fifo.gen_rptr_sync*
+  u_rret_fifo.storage* u_rret_fifo.rptr* u_rret_fifo.gen_wptr_sync* u_rret_fifo.r_ready*
+}
+# The placer packs a region's members at the global target density at least, so the
+# region is sized a little below it.
+set west_region_density [expr {0.9 * $place_density}]
 # Registers that drive output ports stand this far inside the core's edge.
 set port_register_inset 5.0
 set wide_net_loads 500
@@ -60,3 +75,6 @@ set wide_net_tile 120.0
 # routing
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+# Global-route capacity held back for pin access and the detailed router, derived in the
+# plan (Routing). Placement reads the same values.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
