@@ -22,3 +22,46 @@ gds-picture:
 	@mkdir -p $(dir $(PNG))
 	klayout -zz -r scripts/gds_picture.py -rd gds_file=$(GDS) -rd png_file=$(abspath $(PNG))
 	@test -s $(PNG)
+
+# heat maps: make density-map DB=build/flow/3_5_place_dp.odb PNG=runs/NAME_density.png
+# make congestion-map GUIDE=build/flow/5_0_grt.guide DB=build/flow/5_0_grt.odb PNG=runs/NAME_congestion.png
+MAP_DIR ?= $(BUILD)/maps
+MAP_OPENROAD := openroad -no_init -threads 1 -exit
+MAP_PYTHON := $(or $(PYTHON_EXE),python3)
+ADJUST ?= met1 0.45 met2 0.35 met3 0.15 met4 0.15
+
+.PHONY: density-map congestion-map congestion-map-case
+
+density-map: scripts/density_map.tcl scripts/heat_picture.py
+	@test -s "$(DB)" || (echo "density-map: FAIL no database DB=$(DB)"; exit 1)
+	@test -n "$(PNG)" || (echo "density-map: FAIL no PNG file named"; exit 1)
+	@mkdir -p $(MAP_DIR) $(dir $(PNG))
+	@MAP_DB=$(DB) MAP_GRID=$(MAP_DIR)/density.txt $(MAP_OPENROAD) scripts/density_map.tcl \
+	  > $(MAP_DIR)/density.log 2>&1; status=$$?; \
+	grep -E "^(density-map:|Error|\[ERROR)" $(MAP_DIR)/density.log; \
+	test $$status -eq 0 && grep -q "^density-map: grid written" $(MAP_DIR)/density.log
+	@$(MAP_PYTHON) scripts/heat_picture.py density $(MAP_DIR)/density.txt $(PNG)
+	@test -s $(PNG)
+
+# The outline and gcell grid come from the database, through the density script.
+congestion-map: scripts/density_map.tcl scripts/congestion_map.py scripts/heat_picture.py
+	@test -s "$(GUIDE)" || (echo "congestion-map: FAIL no guide or an empty guide GUIDE=$(GUIDE)"; exit 1)
+	@test -s "$(DB)" || (echo "congestion-map: FAIL no database DB=$(DB)"; exit 1)
+	@test -n "$(PNG)" || (echo "congestion-map: FAIL no PNG file named"; exit 1)
+	@mkdir -p $(MAP_DIR) $(dir $(PNG))
+	@MAP_DB=$(DB) MAP_GRID=$(MAP_DIR)/layout.txt $(MAP_OPENROAD) scripts/density_map.tcl \
+	  > $(MAP_DIR)/layout.log 2>&1; status=$$?; \
+	grep -E "^(density-map: FAIL|Error|\[ERROR)" $(MAP_DIR)/layout.log; \
+	test $$status -eq 0 && grep -q "^density-map: grid written" $(MAP_DIR)/layout.log
+	@$(MAP_PYTHON) scripts/congestion_map.py $(GUIDE) $(MAP_DIR)/layout.txt $(MAP_DIR)/congestion.txt \
+	  --adjust "$(ADJUST)"
+	@$(MAP_PYTHON) scripts/heat_picture.py congestion $(MAP_DIR)/congestion.txt $(PNG)
+	@test -s $(PNG)
+
+# The case guide has rectangles on li1 and met5 only, which must fail.
+congestion-map-case: scripts/congestion_map.py tests/cases/congestion_guide_no_signal_layer.guide
+	@mkdir -p $(MAP_DIR)
+	@$(MAKE) --no-print-directory congestion-map GUIDE=tests/cases/congestion_guide_no_signal_layer.guide \
+	  PNG=$(MAP_DIR)/case.png > $(MAP_DIR)/case.log 2>&1; status=$$?; \
+	grep "^congestion-map:" $(MAP_DIR)/case.log; \
+	test $$status -ne 0 && grep -q "^congestion-map: FAIL no rectangle on met1 to met4" $(MAP_DIR)/case.log
