@@ -3,3 +3,4 @@ include scripts/timing.mk
 include scripts/picture.mk
 include scripts/layout.mk
 include scripts/gate_sim.mk
+include scripts/views.mk
