@@ -201,4 +201,4 @@ The models, the bench and the first placed runs found these faults after the sec
      - Found by the pipeline model after L3 and L5. A read replaces a stream whose last macro read is in its hold cycle, a fill word for that bank goes to the skid register, and the new read's first word in that bank then waits for the skid and for the next fill word. The hit's first word is captured six edges after rd_start, which is 142 ns in fast mode at the worst alignment against 140 ns.
      - serious
      - The replacing read cancels the old stream's read in its hold cycle: the bank's clock is not held and the old-tag word is not pushed, so the fill word writes straight in.
-     - prefetch_pipeline model with the bound of five edges (passes with the cancel, fails without it); all twelve bench runs pass, but none reaches this alignment
+     - prefetch_pipeline model with the bound of five edges (passes with the cancel, fails without it); bench run short_reads reaches the alignment over six clock phases and both banks, and ``make internal-checks`` counts it (3 alignments)

@@ -112,16 +112,19 @@ timing-report: $(PLACED_DB)
 # The flow stops after global placement, where the chains are stitched.
 CI_PLACED_DB := $(FLOW_DIR)/3_1_global.odb
 
-# The function checks run beside the flow, and their log follows the flow's.
+# The function checks and the bench's internal checks run beside the flow, and their logs
+# follow the flow's.
 ci:
 	@mkdir -p build/ci
 	@signoff run signoff/pollucite_hbb.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
 	  > build/ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) internal-checks internal-checks-case > build/ci/internal.log 2>&1 & internal=$$!; \
 	flow=0; \
 	$(MAKE) global-place && \
 	  signoff run signoff/pollucite_hbb.toml --early $(CI_PLACED_DB) --out build/ci/early && \
 	  $(MAKE) check-floorplan check-floorplan-fails PLACED_DB=$(CI_PLACED_DB) || flow=1; \
 	wait $$function; checks=$$?; \
-	cat build/ci/function.log; \
-	echo "ci: flow and early run exit $$flow, function checks exit $$checks"; \
-	test $$flow -eq 0 && test $$checks -eq 0
+	wait $$internal; internal_checks=$$?; \
+	cat build/ci/function.log build/ci/internal.log; \
+	echo "ci: flow and early run exit $$flow, function checks exit $$checks, internal checks exit $$internal_checks"; \
+	test $$flow -eq 0 && test $$checks -eq 0 && test $$internal_checks -eq 0

@@ -430,6 +430,24 @@ module pollucite_hbb_tb;
       u_host.cycles(1);
   endtask
 
+  // wait until no refresh falls due within the window
+  task automatic wait_clear_of_refresh(realtime window);
+    int refreshes;
+    refreshes = u_phy.refreshes;
+    if (u_phy.refresh_times.size() > 0 && $realtime > u_phy.refresh_times[$] + 7800.0 - window)
+      while (u_phy.refreshes == refreshes)
+        u_host.cycles(1);
+  endtask
+
+  // Wait for the hb_ck cycle at the given phase of dfi_fast. At 10 ns and 12 ns the two clocks line up
+  // every 60 ns, so a transaction started there meets the core clock the same way each time.
+  task automatic align_to_core(int phase);
+    if (hb_half != 5.0 || u_phy.slow)
+      return;
+    while ($realtime - 60.0 * $floor($realtime / 60.0) != 5.5 + 10.0 * phase)
+      u_host.cycles(1);
+  endtask
+
   task automatic read_register(logic [31:0] ra, int count, output logic [15:0] data);
     int seen;
     int first;
@@ -807,6 +825,28 @@ module pollucite_hbb_tb;
     end
     set_hb_period(fast_period);
 
+    // L6: a one-word read of a new line streams behind its own fill, and a hit replaces it in a cycle
+    // in which the stream's last macro read holds a bank that the next fill word needs. The hit starts
+    // at each of the six phases of hb_ck against the core clock, with its first word in an even and in
+    // an odd core word, and must still give that word in cycle 14.
+    begin
+      int hit_line;
+      for (int i = 0; i < 24; i++) begin
+        if (i % 8 == 0) begin
+          hit_line = line_at(102, 6, i / 8);
+          read_memory(line_address(hit_line, 0), 64);
+          idle(400.0);
+        end
+        idle(300.0);
+        align_to_core(i % 6);
+        read_memory(line_address(line_at(100 + i / 16, 6, i % 16), 0), 1);
+        read_memory(line_address(hit_line, 32 + 4 * ((i / 6) % 2)), 4, 1'b0, 1'b1);
+      end
+    end
+
+    // A linear read across two line boundaries, into a line with address bit 4 set
+    read_memory(line_address(line_at(104, 5, 3), 56), 80, 1'b1);
+
     // With prefetch_enable at 0 the next line is not fetched
     u_ring.write_config(4'b0100);
     idle(1000.0);
@@ -1036,6 +1076,33 @@ module pollucite_hbb_tb;
     read_memory(line_address(lines[1], 0), 64, 1'b0, 1'b1);
     if (u_phy.changes_done != 0 || u_phy.slow)
       fail("rate changed although the ring asked for fast throughout");
+
+    // A ring reset during the handover of an update that disables power-down, two and three ring clocks
+    // after the update edge. The core's request and the ring's answer each pass a two-flop synchronizer,
+    // so the core cannot have seen the answer 0.25 ns after the third edge. It must take the ring's
+    // reset values, so the DRAM enters power-down again once the host is idle.
+    for (int edges = 2; edges <= 3; edges++) begin
+      int power_downs;
+      fork
+        u_ring.write_config(4'b1000);
+        begin
+          @(posedge ring_ck iff ring_update && !ring_shift);
+          repeat (edges)
+            @(posedge ring_ck);
+          #0.25;
+          ring_rst_n = 1'b0;
+        end
+      join
+      #100;
+      release_ring_reset();
+      idle(1000.0);
+      read_memory(line_address(lines[1], 8), 8);
+      power_downs = u_phy.power_downs;
+      idle(2000.0);
+      if (u_phy.power_downs == power_downs)
+        fail($sformatf("reset_ring: no power-down after a ring reset %0d ring clocks into a handover", edges));
+      u_ring.check_status(4'b1000, 4'b1111);
+    end
   endtask
 
   // traffic during a rate change: resident reads, writes to a few lines, reads that miss
@@ -1212,10 +1279,12 @@ module pollucite_hbb_tb;
         read_memory(line_address(clean_line, 20), 0);
       end
 
-      // A long linear write once the buffer is full. Its entries back up, the write data FIFO fills
-      // and its last entry waits in the packer until the DRAM is back. The last word is in lane 3, so
-      // the packer's next address is already in another core word while the entry waits.
-      if (i == 32)
+      // A long linear write once the buffer is full, behind three one-word writes to new lines. Its
+      // entries back up, the write data FIFO fills and its last entry waits in the packer until the
+      // DRAM is back. The last word is in lane 3, so the packer's next address is already in another
+      // core word while the entry waits. When lines free up, each one-word write takes a new line
+      // in the cycle in which the entry of the next one, for another new line, is looked up.
+      if (i == 35)
         write_memory(line_address(line_at(61, 0, 0), 5), 6 * 64 - 1, 1'b1);
       else
         write_memory(line_address(line_at(60, i % 8, i / 8), i % 64), 1);
@@ -1480,18 +1549,39 @@ module pollucite_hbb_tb;
       fail("coherence: no abandoned miss waited behind a refresh");
 
     // A one-word write to X+1 accepted around the cycle in which the prefetch of X+1 looks up its line.
-    // The gap steps the write along the lookup one hb_ck clock at a time, three times over. When the
-    // write meets the miss, the line must be freed, or the next read of X+1 waits for a fill that
-    // never comes.
-    for (int attempt = 0; attempt < 48; attempt++) begin
+    // The gap steps the write along the lookup one hb_ck clock at a time. When the write meets the
+    // miss, the line must be freed, or the next read of X+1 waits for a fill that never comes.
+    for (int attempt = 0; attempt < 16; attempt++) begin
       int line;
       int gap;
       line = line_at(150 + attempt / 8, 5, 2 * (attempt % 8));
-      gap = 12 + attempt % 16;
+      gap = 12 + attempt;
       read_memory(line_address(line, 52), 0, 1'b1);
       u_host.cycles(gap);
       write_memory(line_address(line + 1, 9 + attempt), 1);
       read_memory(line_address(line + 1, 8), 8);
+    end
+
+    // The same write, now landing in the very cycle of the missed lookup, with every prefetch line as
+    // the victim in turn. Each attempt starts with the DRAM in power-down, clear of refreshes and at
+    // one phase of hb_ck against the core clock, so a gap of 21 clocks (found by stepping the gap)
+    // puts the write on the lookup each time. A step allocates seven lines and meets the miss twice,
+    // so over 48 steps the pending miss falls on every line of a buffer of 48 to 64 lines.
+    for (int step = 0; step < 48; step++) begin
+      int row;
+      row = 160 + step;
+      wait_clear_of_refresh(3500.0);
+      read_memory(line_address(line_at(row, 5, 0), 0), 8);
+      for (int k = 0; k < 2; k++) begin
+        int line;
+        line = line_at(row, 5, 2 + 2 * k);
+        idle(400.0);
+        align_to_core(0);
+        read_memory(line_address(line, 52), 0, 1'b1);
+        u_host.cycles(21);
+        write_memory(line_address(line + 1, 9 + k), 1);
+        read_memory(line_address(line + 1, 8), 8);
+      end
     end
   endtask
 
@@ -1528,6 +1618,26 @@ module pollucite_hbb_tb;
     $finish;
   endtask
 
+  // Mutants that no run can catch, because the design's other logic already gives the same outputs:
+  // - rdvalid_p0_q in datapath_busy (phb_dfi_datapath). The PHY returns data only for reads that were
+  //   issued, so reads_pending is 1 in every cycle in which rdvalid_p0_q is, up to the pop at the end
+  //   of the second phase. The datapath's own assertion states the same.
+  // - The later deadline kept by a precharge_wait start (phb_scheduler). No start finds a running
+  //   deadline later than its own: ACT comes only to a closed bank, whose PRE waited for zero, RD comes
+  //   at least tRCD after ACT or five cycles after WR, and WR sets the longest deadline of all.
+  // - state == STATE_SR_EXIT in the reported rate (phb_dram_control). The rate and the reported rate
+  //   differ only from STATE_INIT_START to the acknowledge of the self-refresh exit, and no other
+  //   maintenance request is raised in between, so no other acknowledge can load it.
+  // - The tail count's decrement (phb_hyperbus_fe). Stuck, it keeps the front end's root gate open
+  //   while the bus is idle. The front end then drops old-tag read-return entries at once instead of
+  //   from the next transaction's first edge, which the hit latency allows either way, so only the
+  //   idle power changes.
+  // - dispatch_busy (phb_dispatch). The host activity flag stays up for 8 hb_ck clocks and its
+  //   synchronizer after chip select rises, while every command and entry of the transaction reaches
+  //   the dispatcher within one hb_ck clock and three core cycles of that edge. A read is popped at once
+  //   and raises pb_busy, an entry with bytes raises wcb_busy through wr_valid, an empty one is popped
+  //   at once, and a write waiting for rd_busy or wr_ready is held by pb_busy or wcb_busy. The core
+  //   branches therefore never close on dispatch_busy alone with a host that keeps the interface rules.
   initial begin
     realtime limit;
     void'($value$plusargs("test=%s", test_name));
