@@ -396,32 +396,46 @@ The output budgets leave room only for a flop at the edge, so every DFI output r
 Clock tree budgets
 ~~~~~~~~~~~~~~~~~~
 
-The core tree must reach every sink through the mux and a root gate in 3.5 ns with 0.6 ns of skew, in both functional modes, and the hb_ck tree in 3.0 ns with 0.5 ns of skew. The split below is an estimate at ss, checked by the project's tree script on the routed database.
+The core tree must reach every sink through the mux and a root gate in 3.5 ns with 0.6 ns of skew, in both functional modes, and the hb_ck tree in 3.0 ns with 0.5 ns of skew. The budget below is at ss without derate. The first column is the design split, and the second the stage delays read on the worst branch after the tree was built in run r05 (placement estimates, falling edge).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Segment
-     - Core tree
-     - hb_ck tree
-   * - Port buffer and trunk to the mux
-     - 0.7 ns (from the east edge)
-     - 0.5 ns (from the west edge)
-   * - NAND-NAND stage
-     - 1.2
-     - 1.2
-   * - Root gate
-     - 0.6
-     - 0.6
-   * - Branch buffers to the farthest sink
-     - 1.0
+     - Budget, core (ns)
+     - r05 after the tree (ns)
+     - Budget, hb_ck (ns)
+   * - Port buffer and trunk to the mux (east edge to the centroid)
      - 0.7
+     - 0.68
+     - 0.4
+   * - NAND-NAND stage
+     - 0.5
+     - 0.45
+     - 0.5
+   * - Root gate (sdlclkp_4)
+     - 0.4
+     - 0.42
+     - 0.4
+   * - Root buffer, one for each half of the branch
+     - 0.5
+     - 0.47
+     - 0.5
+   * - Group buffer, one for each quarter of a half
+     - 0.6
+     - 0.63
+     - 0.5
+   * - Leaf buffer, at most 32 registers
+     - 0.4
+     - 0.45
+     - 0.4
    * - Insertion delay
-     - 3.5
-     - 3.0
+     - 3.1, with 0.4 for the routed wires
+     - 3.10
+     - 2.7
 
-The mux and the root gates are placed at the centroid of the core sinks, and the core sides of the FIFOs sit beside the tags, so no core branch reaches further than the macro rows. Because both PHY clocks share every buffer below the mux, the flow builds the tree once, with the fast-mode SDC.
+The mux and the root gates are placed at the centroid of the core sinks. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 32 registers, again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are few, so their branch has one root and one group, and a clkbuf_4 stands in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate and stand midway between the clock pins of their macros, so the gate and its wire take the place of the group and leaf levels. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC. In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns.
 
 Write bandwidth
 ~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # global route
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 write_db $flow_dir/5_0_grt.odb
 write_guides $flow_dir/5_0_grt.guide

@@ -60,13 +60,13 @@ set place_density 0.30
 set routability_max_density 0.60
 set west_region_cells {
   u_fe.* u_clocks.u_hb_*
-  u_cmd_fifo.storage* u_cmd_fifo.wptr* u_cmd_fifo.gen_rptr_sync* u_cmd_fifo.w_ready*
-  u_wdat_fifo.storage* u_wdat_fifo.wptr* u_wdat_fifo.gen_rptr_sync*
+  u_cmd_fifo.storage* u_cmd_fifo.wptr* u_cmd_fifo.gen_rptr_sync* u_cmd_fifo.w_ready* u_cmd_fifo.rptr*
+  u_wdat_fifo.storage* u_wdat_fifo.wptr* u_wdat_fifo.gen_rptr_sync* u_wdat_fifo.rptr*
   u_rret_fifo.storage* u_rret_fifo.rptr* u_rret_fifo.gen_wptr_sync* u_rret_fifo.r_ready*
 }
-# The placer packs a region's members at the global target density at least, so the
-# region is sized a little below it.
-set west_region_density [expr {0.9 * $place_density}]
+# The placer packs a region's members at the global target density at least, and timing
+# repair during placement adds to them, so the region is sized well below it.
+set west_region_density [expr {0.7 * $place_density}]
 # Registers that drive output ports stand this far inside the core's edge.
 set port_register_inset 5.0
 set wide_net_loads 500
