@@ -117,6 +117,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) clock-tree DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) idle-power DB=$(FINAL_DB) SPEF=$(FINAL_SPEF_TYPICAL) || status=1; \
 	$(MAKE) mux-phase || status=1; \
+	$(MAKE) mux-phase-gates DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) SPEF_FAST=$(FLOW_DIR)/final_rcmin.spef || status=1; \
 	$(MAKE) utilization DB=$(FINAL_DB) || status=1; \
 	$(MAKE) scan-flush DB=$(FINAL_DB) || status=1; \
 	$(MAKE) fourstate || status=1; \

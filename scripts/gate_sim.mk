@@ -9,10 +9,11 @@ GATE_BENCH := rtl/phb_pkg.sv $(shell python3 -c "import json; print(' '.join(jso
 GATE_OPENROAD := openroad -no_init -exit
 GATE_SIM_TIMEOUT_S := 600
 GATE_TOOL_TIMEOUT_S := 1500
+GATE_THREADS := 4
 
 # The C++ is built without optimization, which takes more than half off the build time of the
 # netlist and costs the short runs only seconds.
-GATE_VERILATOR := timeout $(GATE_TOOL_TIMEOUT_S) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+GATE_VERILATOR := timeout $(GATE_TOOL_TIMEOUT_S) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS) \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
 
 # Each database gets its own folder, named after its path.
@@ -44,7 +45,7 @@ $(GATE_DIR)/models/%.v: $(GATE_KIT_SRAMS)/%.v
 # netlist, chains and sequential cell models
 $(GATE_RUN)/netlist.v: $(DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	@NETLIST_DB=$(DB) NETLIST_OUT=$@.partial timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads 4 \
+	@NETLIST_DB=$(DB) NETLIST_OUT=$@.partial timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads $(GATE_THREADS) \
 	  scripts/write_netlist.tcl > $(GATE_RUN)/netlist.log 2>&1; status=$$?; \
 	  grep "^write-netlist:" $(GATE_RUN)/netlist.log; \
 	  if [ $$status -ne 0 ] || [ ! -s $@.partial ]; then \
@@ -54,7 +55,7 @@ $(GATE_RUN)/netlist.v: $(DB) scripts/write_netlist.tcl
 $(GATE_RUN)/chains.txt: $(DB) scripts/scan_flush_chains.tcl flow/checks.tcl constraints/fast.sdc \
   constraints/environment.sdc constraints/functional.sdc
 	@mkdir -p $(@D)
-	@SCAN_FLUSH_DB=$(DB) SCAN_FLUSH_CHAINS=$@.partial timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads 4 \
+	@SCAN_FLUSH_DB=$(DB) SCAN_FLUSH_CHAINS=$@.partial timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads $(GATE_THREADS) \
 	  scripts/scan_flush_chains.tcl > $(GATE_RUN)/chains.log 2>&1; status=$$?; \
 	  grep "^scan-flush:" $(GATE_RUN)/chains.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^scan-flush: traced chain 7 " $(GATE_RUN)/chains.log; then \
@@ -108,12 +109,17 @@ scan-flush-case:
 	  test $$status -eq 1 && grep -q "^scan-flush: FAIL chain $(SCAN_FLUSH_CASE_CHAIN): " $(GATE_RUN)/scan_case/result.txt
 
 # idle and sustained activity
-# The bench's idle test waits 20 us with hb_cs_n high from about 3.5 us, and the DRAM is in power-down
-# between refreshes from 9.2 to 16.5 us. The workload streams read hits from about 17 us to 49 us.
-# The summary of each window lets idle_power.py hold the state to these descriptions.
+# The bench's idle test keeps hb_cs_n high for 20 us from about 3.3 us. The DRAM refreshes every
+# tREFI (650 core cycles, 7.8 us), at 8.8 and 16.6 us, each time leaving power-down about 70 ns
+# before the REFRESH and entering it again about 360 ns after. The idle window is one whole
+# interval around the second refresh, so it holds one refresh with its exit and entry. The workload
+# streams read hits from about 17 us to 49 us. The summary of each window, with the DRAM commands
+# that the bench decodes at the DFI outputs, lets idle_power.py hold the state to these descriptions.
 IDLE_POWER_LIMIT := 0.15
+IDLE_POWER_REFRESH_NS := 7800
+IDLE_POWER_THREADS := 2
 IDLE_POWER_SCOPE := phb_idle_power_tb/bench/dut
-IDLE_POWER_RUN_idle := +test=idle +dump_from_ns=10000 +dump_to_ns=15000
+IDLE_POWER_RUN_idle := +test=idle +dump_from_ns=12000 +dump_to_ns=19800
 IDLE_POWER_RUN_sustained := +test=workload +dump_from_ns=20000 +dump_to_ns=25000
 
 # The cells' own signals are traced, because the VCD reader takes activity from instance pins. The
@@ -140,10 +146,10 @@ $(GATE_RUN)/%.vcd: $(GATE_RUN)/power/Vphb_idle_power_tb scripts/gate_sim.mk
 # power of one state: state, VCD, result path without extension
 idle_power_session = IDLE_POWER_DB=$(DB) IDLE_POWER_SPEF=$(SPEF) IDLE_POWER_ESTIMATE=$(IDLE_POWER_ESTIMATE) \
   IDLE_POWER_STATE=$(1) IDLE_POWER_VCD=$(2) IDLE_POWER_SCOPE=$(IDLE_POWER_SCOPE) IDLE_POWER_RESULT=$(3).result \
-  timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads 2 scripts/idle_power.tcl > $(3).log 2>&1
+  timeout $(GATE_TOOL_TIMEOUT_S) $(GATE_OPENROAD) -threads $(IDLE_POWER_THREADS) scripts/idle_power.tcl > $(3).log 2>&1
 
-# Both states are analysed side by side with two threads each. IDLE_POWER_ESTIMATE=1 allows a run
-# without SPEF on placement parasitics, for development only, and such a run never passes.
+# Both states are analysed side by side with IDLE_POWER_THREADS threads each. IDLE_POWER_ESTIMATE=1
+# allows a run without SPEF on placement parasitics, for development only, and such a run never passes.
 idle-power:
 	$(call gate_need_db,idle-power)
 	$(call gate_need_spef,idle-power)
@@ -154,9 +160,12 @@ idle-power:
 	  $(call idle_power_session,sustained,$(GATE_RUN)/sustained.vcd,$(GATE_RUN)/power_sustained) & \
 	  wait; grep -h "^idle-power: [FN]" $(GATE_RUN)/power_idle.log $(GATE_RUN)/power_sustained.log || true
 	@python3 scripts/idle_power.py $(GATE_RUN)/power_idle.result $(GATE_RUN)/idle.log \
-	  $(GATE_RUN)/power_sustained.result $(GATE_RUN)/sustained.log $(IDLE_POWER_LIMIT)
+	  $(GATE_RUN)/power_sustained.result $(GATE_RUN)/sustained.log $(IDLE_POWER_LIMIT) $(IDLE_POWER_REFRESH_NS)
 
-# The case gives the sustained-read activity as the idle one, a ratio of 100%.
+# The case gives the sustained-read activity as the idle one, a ratio of 100%. It then simulates
+# the idle test over the window of tests/cases, which holds no refresh, and that window must fail.
+IDLE_POWER_CASE_WINDOW := tests/cases/idle_power_window_without_refresh.args
+
 idle-power-case:
 	$(call gate_need_db,idle-power-case)
 	$(call gate_need_spef,idle-power-case)
@@ -166,6 +175,17 @@ idle-power-case:
 	  $(call idle_power_session,sustained,$(GATE_RUN)/sustained.vcd,$(GATE_RUN)/power_sustained) & \
 	  wait; grep -h "^idle-power: [FN]" $(GATE_RUN)/power_case_idle.log $(GATE_RUN)/power_sustained.log || true
 	@python3 scripts/idle_power.py $(GATE_RUN)/power_case_idle.result $(GATE_RUN)/sustained.log \
-	  $(GATE_RUN)/power_sustained.result $(GATE_RUN)/sustained.log $(IDLE_POWER_LIMIT) > $(GATE_RUN)/power_case.txt; \
+	  $(GATE_RUN)/power_sustained.result $(GATE_RUN)/sustained.log $(IDLE_POWER_LIMIT) $(IDLE_POWER_REFRESH_NS) \
+	  > $(GATE_RUN)/power_case.txt; \
 	  status=$$?; cat $(GATE_RUN)/power_case.txt; \
 	  test $$status -eq 1 && grep -q "^idle-power: FAIL ratio 1.0000: " $(GATE_RUN)/power_case.txt
+	@test -s $(IDLE_POWER_CASE_WINDOW) || (echo "idle-power: FAIL no case window $(IDLE_POWER_CASE_WINDOW)"; exit 1)
+	@timeout $(GATE_SIM_TIMEOUT_S) $(GATE_RUN)/power/Vphb_idle_power_tb $$(cat $(IDLE_POWER_CASE_WINDOW)) +period_ns=10 \
+	  +dump_file=$(GATE_RUN)/case_window.vcd > $(GATE_RUN)/case_window.log 2>&1 \
+	  || (echo "idle-power: FAIL case window simulation, see $(GATE_RUN)/case_window.log"; exit 1)
+	@python3 scripts/idle_power.py $(GATE_RUN)/power_case_idle.result $(GATE_RUN)/case_window.log \
+	  $(GATE_RUN)/power_sustained.result $(GATE_RUN)/sustained.log $(IDLE_POWER_LIMIT) $(IDLE_POWER_REFRESH_NS) \
+	  > $(GATE_RUN)/power_case_window.txt; \
+	  status=$$?; cat $(GATE_RUN)/power_case_window.txt; rm -f $(GATE_RUN)/case_window.vcd; \
+	  test $$status -eq 1 && grep -q "^idle-power: FAIL idle window .* has no REFRESH command$$" \
+	    $(GATE_RUN)/power_case_window.txt

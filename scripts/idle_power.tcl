@@ -23,8 +23,9 @@ if {$spef_file eq "" && !$estimate} {
 }
 
 # typical views
+set corner tt_025C_1v80
 set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-read_liberty $liberty_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty $liberty_dir/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 }
@@ -97,9 +98,9 @@ set channel [open $::env(IDLE_POWER_RESULT) w]
 foreach {key value} [list state $state standard_cells $cells total $total macros $macros \
   sequential [dict get $groups Sequential total] combinational [dict get $groups Combinational total] \
   clock [dict get $groups Clock total] annotated $annotated unannotated $unannotated \
-  parasitics $parasitics vcd $::env(IDLE_POWER_VCD)] {
+  corner $corner parasitics $parasitics vcd $::env(IDLE_POWER_VCD)] {
   puts $channel "$key $value"
 }
 close $channel
-puts [format "idle-power: %s standard cells %.4f mW (macros %.4f mW left out), %s pins annotated, %s not, %s" \
-  $state [expr {$cells * 1e3}] [expr {$macros * 1e3}] $annotated $unannotated $parasitics]
+puts [format "idle-power: %s standard cells %.4f mW (macros %.4f mW left out), %s pins annotated, %s not, %s, %s" \
+  $state [expr {$cells * 1e3}] [expr {$macros * 1e3}] $annotated $unannotated $corner $parasitics]

@@ -26,6 +26,47 @@ module phb_idle_power_tb;
       slow += int'(bench.u_phy.slow);
     end
 
+  // DRAM commands at the netlist's DFI outputs, sampled mid-cycle as the PHY does in fast mode
+  int refreshes = 0;
+  int precharges = 0;
+  int other_commands = 0;
+  int power_down_entries = 0;
+  int power_down_exits = 0;
+  int model_refreshes = 0;
+  bit cke_last = 1'b0;
+
+  always @(negedge bench.dfi_fast) begin
+    if (window) begin
+      if (bench.dfi_cke_p0 !== cke_last) begin
+        if (bench.dfi_cke_p0 === 1'b1) begin
+          power_down_exits++;
+          $display("idle-power: event power_down_exit %0.1f ns", $realtime);
+        end else begin
+          power_down_entries++;
+          $display("idle-power: event power_down_entry %0.1f ns", $realtime);
+        end
+      end
+      if (bench.dfi_cs_n_p0 === 1'b0) begin
+        case ({bench.dfi_ras_n_p0, bench.dfi_cas_n_p0, bench.dfi_we_n_p0, bench.dfi_cke_p0})
+          4'b0011: begin
+            refreshes++;
+            $display("idle-power: event refresh %0.1f ns", $realtime);
+          end
+          4'b0101: begin
+            precharges++;
+            $display("idle-power: event precharge %0.1f ns", $realtime);
+          end
+          default: begin
+            other_commands++;
+            $display("idle-power: event command %b %0.1f ns",
+                     {bench.dfi_ras_n_p0, bench.dfi_cas_n_p0, bench.dfi_we_n_p0, bench.dfi_cke_p0}, $realtime);
+          end
+        endcase
+      end
+    end
+    cke_last = bench.dfi_cke_p0;
+  end
+
   initial begin
     string dump_file;
     real from_ns;
@@ -38,14 +79,18 @@ module phb_idle_power_tb;
     #(from_ns);
     $dumpfile(dump_file);
     $dumpvars(0, bench.dut);
+    model_refreshes = bench.u_phy.refreshes;
     window = 1;
     #(to_ns - from_ns);
     window = 0;
+    model_refreshes = bench.u_phy.refreshes - model_refreshes;
     $dumpoff;
     $dumpflush;
     $display("idle-power: window %0.1f %0.1f ns samples %0d chip_selected %0d read_words %0d power_down %0d slow %0d %s",
              from_ns, to_ns, samples, chip_selected, read_words, power_down, slow,
              $sformatf("errors %0d", phb_ref_model::errors));
+    $display("idle-power: dram refreshes %0d model_refreshes %0d precharges %0d other_commands %0d power_down_exits %0d power_down_entries %0d",
+             refreshes, model_refreshes, precharges, other_commands, power_down_exits, power_down_entries);
     $finish;
   end
 

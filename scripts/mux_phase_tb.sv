@@ -18,15 +18,38 @@ module phb_mux_phase_tb;
   always #25.0 ring_ck = !ring_ck;
 
   // dfi_slow rises slow_offset_ns after a rising edge of dfi_fast
+  // +offsets_ns=A,B,... runs the switches once for each offset in one simulation. The next offset
+  // is taken by stretching one low phase of dfi_slow, so that dfi_slow never shows a short phase.
+  real offsets [$];
+  realtime slow_stretch_ns = 0.0;
+
   initial begin
-    if (!$value$plusargs("offset_ns=%f", slow_offset_ns))
-      slow_offset_ns = 0.0;
+    string list;
+    string item;
+    realtime stretch;
+    int start;
+    if ($value$plusargs("offsets_ns=%s", list)) begin
+      start = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          item = list.substr(start, i - 1);
+          offsets.push_back(item.atoreal());
+          start = i + 1;
+        end
+    end else if ($value$plusargs("offset_ns=%f", slow_offset_ns)) begin
+      offsets.push_back(slow_offset_ns);
+    end else begin
+      offsets.push_back(0.0);
+    end
+    slow_offset_ns = offsets[0];
     #(6.0 + slow_offset_ns);
     forever begin
       dfi_slow = 1'b1;
       #12.0;
       dfi_slow = 1'b0;
-      #12.0;
+      stretch = slow_stretch_ns;
+      slow_stretch_ns = 0.0;
+      #(12.0 + stretch);
     end
   end
 
@@ -122,7 +145,25 @@ module phb_mux_phase_tb;
     .hb_rwds_out(hb_rwds_out)
   );
 
+  // mux output
+  // The netlist run names the NAND3 output pin, because synthesis flattens the hierarchy.
+`ifdef MUX_PHASE_OUTPUT
+  wire core_clk = `MUX_PHASE_OUTPUT;
+`else
   wire core_clk = dut.u_clocks.core_clk;
+`endif
+
+  // delays of the routed netlist
+`ifdef MUX_PHASE_SDF
+  initial begin
+    string sdf_file;
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("mux_phase: error the netlist run needs +sdf=FILE");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+  end
+`endif
 
   // PHY: read data three core cycles after rddata_en, both phases together
   logic [1:0] read_due = '0;
@@ -139,6 +180,8 @@ module phb_mux_phase_tb;
   end
 
   // PHY initialization handshake, moved on falling core clock edges to keep clear of the sampling edge
+  // The PHY acknowledges a change as a host transaction starts. The shortest transaction lasts
+  // over 300 ns, so the mux swaps while it is open.
   initial begin
     @(posedge dfi_rst_n);
     #400.0;
@@ -147,6 +190,7 @@ module phb_mux_phase_tb;
     forever begin
       @(posedge dfi_init_start);
       #50.0;
+      @(negedge hb_cs_n);
       @(negedge core_clk);
       dfi_init_complete = 1'b0;
       @(negedge dfi_init_start);
@@ -191,16 +235,27 @@ module phb_mux_phase_tb;
   int switches_to_slow = 0;
   int switches_to_fast = 0;
   int unknown_edges = 0;
+  int words_read_before = 0;
+  int words_written_before = 0;
+
+  // delay from a rising edge of dfi_fast to the mux output, zero in the RTL run
+  realtime fast_rise = -1.0;
+  realtime fast_delay = -1.0;
+
+  always @(posedge dfi_fast)
+    fast_rise = $realtime;
 
   always @(core_clk) begin
     if (core_clk === 1'b1) begin
+      if (period_kind == 1 && fast_rise >= 0.0 && $realtime - fast_rise < 6.0)
+        fast_delay = $realtime - fast_rise;
       if (last_fall >= 0.0) begin
         if ($realtime - last_fall < low_min[window])
           low_min[window] = $realtime - last_fall;
         if ($realtime - last_fall > low_max[window])
           low_max[window] = $realtime - last_fall;
         phases[window]++;
-        if ($realtime - last_fall > 12.01) begin
+        if ($realtime - last_fall > 13.0) begin
           swaps[window]++;
           if (host_open)
             swaps_under_traffic[window]++;
@@ -222,8 +277,9 @@ module phb_mux_phase_tb;
     end
   end
 
-  // Every low phase longer than a slow half period is a swap; it counts as under traffic when a host
-  // transaction was open at some time during it.
+  // Every low phase over a slow half period and 1 ns is a swap, because cell delays move the edges of
+  // the netlist by tens of picoseconds. It counts as under traffic when a host transaction was open
+  // at some time during it.
   always @(negedge hb_cs_n)
     if (core_clk === 1'b0)
       host_open = 1;
@@ -232,9 +288,9 @@ module phb_mux_phase_tb;
   function automatic void classify_period(realtime period);
     int kind;
     kind = 0;
-    if (period > 11.99 && period < 12.01)
+    if (period > 11.9 && period < 12.1)
       kind = 1;
-    if (period > 23.99 && period < 24.01)
+    if (period > 23.9 && period < 24.1)
       kind = 2;
     if (kind == 2 && period_kind == 1)
       switches_to_slow++;
@@ -312,31 +368,60 @@ module phb_mux_phase_tb;
         $finish;
       end
     end
-    repeat (12)
-      traffic_step();
 
-    // to slow: hb_ck goes to 50 MHz first
-    hb_half_ns = 10.0;
-    repeat (4) @(negedge hb_ck);
-    window = 1;
-    ring_write(4'b1101);
-    traffic_until_rate(1'b1, "switch to slow");
-    window = 0;
-    repeat (12)
-      traffic_step();
+    foreach (offsets[k]) begin
+      // next offset, with the core on dfi_fast
+      if (k > 0) begin
+        slow_stretch_ns = offsets[k] - slow_offset_ns;
+        while (slow_stretch_ns < 0.0)
+          slow_stretch_ns += 24.0;
+        repeat (2) @(posedge dfi_slow);
+        slow_offset_ns = offsets[k];
+        clear_statistics();
+      end
+      repeat (12)
+        traffic_step();
 
-    // to fast: hb_ck returns to 100 MHz once the block reports fast
-    window = 2;
-    ring_write(4'b1100);
-    traffic_until_rate(1'b0, "switch to fast");
-    window = 0;
-    hb_half_ns = 5.0;
-    repeat (12)
-      traffic_step();
+      // to slow: hb_ck goes to 50 MHz first
+      hb_half_ns = 10.0;
+      repeat (4) @(negedge hb_ck);
+      window = 1;
+      ring_write(4'b1101);
+      traffic_until_rate(1'b1, "switch to slow");
+      window = 0;
+      repeat (12)
+        traffic_step();
 
-    report();
+      // to fast: hb_ck returns to 100 MHz once the block reports fast
+      window = 2;
+      ring_write(4'b1100);
+      traffic_until_rate(1'b0, "switch to fast");
+      window = 0;
+      hb_half_ns = 5.0;
+      repeat (12)
+        traffic_step();
+
+      report();
+    end
     $finish;
   end
+
+  function automatic void clear_statistics();
+    for (int w = 0; w < 3; w++) begin
+      high_min[w] = 1.0e9;
+      low_min[w] = 1.0e9;
+      low_max[w] = 0.0;
+      phases[w] = 0;
+      window_transactions[w] = 0;
+      swaps[w] = 0;
+      swaps_under_traffic[w] = 0;
+    end
+    switches_to_slow = 0;
+    switches_to_fast = 0;
+    unknown_edges = 0;
+    words_read_before = host.words_read;
+    words_written_before = host.words_written;
+  endfunction
 
   function automatic void report();
     realtime high_all;
@@ -352,9 +437,9 @@ module phb_mux_phase_tb;
       if (low_min[w] < low_all)
         low_all = low_min[w];
     end
-    $display("mux_phase: result offset_ns %0.3f high_min_ns %0.3f low_min_ns %0.3f switches_to_slow %0d switches_to_fast %0d unknown_edges %0d words_read %0d words_written %0d",
+    $display("mux_phase: result offset_ns %0.3f high_min_ns %0.3f low_min_ns %0.3f switches_to_slow %0d switches_to_fast %0d unknown_edges %0d words_read %0d words_written %0d fast_delay_ns %0.3f",
              slow_offset_ns, high_all, low_all, switches_to_slow, switches_to_fast, unknown_edges,
-             host.words_read, host.words_written);
+             host.words_read - words_read_before, host.words_written - words_written_before, fast_delay);
   endfunction
 
 endmodule

@@ -72,3 +72,76 @@ fourstate-case:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fourstate NETLIST=tests/cases/fourstate_unreset_output.v > $(SIM_DIR)/fourstate_case.out 2>&1; \
 	  status=$$?; cat $(SIM_DIR)/fourstate_case.out; \
 	  test $$status -ne 0 && grep -q "^fourstate: FAIL control output dfi_cke_p0 is x" $(SIM_DIR)/fourstate_case.out
+
+# mux phases on the routed netlist
+# DB and SPEF name a routed database and its parasitics, and SPEF_FAST may give other parasitics for
+# ff. One OpenROAD session per corner writes the SDF, and the ss session also the netlist. The ss run takes the late delays of its SDF and the ff
+# run the early ones. Each corner runs every offset in one simulation, because Icarus takes about 40
+# minutes to annotate the netlist, and the two corners run side by side.
+MUX_PHASE_GATES_RUN = $(SIM_DIR)/mux_phase_gates/$(subst /,_,$(basename $(patsubst $(ROOT)/%,%,$(abspath $(DB)))))
+MUX_PHASE_GATES_CORNERS := ss ff
+MUX_PHASE_GATES_DELAYS_ss := max
+MUX_PHASE_GATES_DELAYS_ff := min
+MUX_PHASE_GATES_SPEF_ss = $(SPEF)
+MUX_PHASE_GATES_SPEF_ff = $(or $(SPEF_FAST),$(SPEF))
+MUX_PHASE_GATES_TIMEOUT_S := 14400
+MUX_PHASE_GATES_OPENROAD := timeout 1800 openroad -no_init -exit -threads 1
+SIM_TIMING_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# The mux output is the NAND3's Y pin, under the plain name that scripts/mux_phase_gates.tcl gives it.
+MUX_PHASE_GATES_OUTPUT := dut.u_clocks_u_core_mux_u_nand_out_u_nand.Y
+
+.PHONY: mux-phase-gates mux-phase-gates-case
+
+define mux_phase_gates_need
+	@case "$(origin DB)" in "command line"|environment*) ;; \
+	  *) echo "mux-phase-gates: FAIL DB=path/to.odb is required"; exit 1;; esac
+	@test -f "$(DB)" || (echo "mux-phase-gates: FAIL no database $(DB)"; exit 1)
+	@test -n "$(SPEF)" -a -f "$(SPEF)" || (echo "mux-phase-gates: FAIL SPEF=path/to.spef is required"; exit 1)
+	@test -z "$(SPEF_FAST)" -o -f "$(SPEF_FAST)" || (echo "mux-phase-gates: FAIL no SPEF $(SPEF_FAST)"; exit 1)
+endef
+
+$(MUX_PHASE_GATES_RUN)/%.sdf: $(DB) $(SPEF) $(SPEF_FAST) scripts/mux_phase_gates.tcl
+	@mkdir -p $(@D)
+	@MUX_PHASE_DB=$(DB) MUX_PHASE_SPEF=$(MUX_PHASE_GATES_SPEF_$*) MUX_PHASE_CORNER=$* MUX_PHASE_SDF=$@ \
+	  MUX_PHASE_NETLIST=$(if $(filter ss,$*),$(@D)/netlist.v) $(MUX_PHASE_GATES_OPENROAD) scripts/mux_phase_gates.tcl \
+	  > $(@D)/sdf_$*.log 2>&1; status=$$?; grep "^mux-phase-gates:" $(@D)/sdf_$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then \
+	    echo "mux-phase-gates: FAIL no SDF for $*, see $(@D)/sdf_$*.log"; rm -f $@; exit 1; fi
+
+$(MUX_PHASE_GATES_RUN)/netlist.v: $(MUX_PHASE_GATES_RUN)/ss.sdf
+	@test -s $@ || (echo "mux-phase-gates: FAIL no netlist $@"; exit 1)
+	@touch $@
+
+# Icarus takes the specify paths and wire delays, and warns that it skips the timing checks.
+$(MUX_PHASE_GATES_RUN)/%.vvp: $(MUX_PHASE_BENCH) $(MUX_PHASE_GATES_RUN)/netlist.v $(SIM_SRAM_MODELS) $(SIM_TIMING_MODELS)
+	iverilog -g2012 -gno-assertions -gspecify -ginterconnect -T$(MUX_PHASE_GATES_DELAYS_$*) -DMUX_PHASE_SDF \
+	  -DMUX_PHASE_OUTPUT=$(MUX_PHASE_GATES_OUTPUT) -s phb_mux_phase_tb -o $@ $^ > $(@D)/build_$*.log 2>&1 \
+	  || (grep -v "Timing checks are not supported" $(@D)/build_$*.log | tail -20; rm -f $@; exit 1)
+
+mux-phase-gates:
+	$(mux_phase_gates_need)
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(foreach corner,$(MUX_PHASE_GATES_CORNERS),$(MUX_PHASE_GATES_RUN)/$(corner).sdf $(MUX_PHASE_GATES_RUN)/$(corner).vvp)
+	@for corner in $(MUX_PHASE_GATES_CORNERS); do \
+	  tclsh scripts/mux_phase.tcl -sdf $(MUX_PHASE_GATES_RUN)/$$corner.sdf $(MUX_PHASE_GATES_RUN)/$$corner.vvp \
+	    $(MUX_PHASE_GATES_RUN)/$$corner $(MUX_PHASE_LIMIT_NS) $(MUX_PHASE_GATES_TIMEOUT_S) $(MUX_PHASE_OFFSETS_NS) \
+	    > $(MUX_PHASE_GATES_RUN)/$$corner.txt 2>&1 & \
+	done; wait
+	@status=0; for corner in $(MUX_PHASE_GATES_CORNERS); do \
+	  echo "mux-phase-gates: $$corner corner"; cat $(MUX_PHASE_GATES_RUN)/$$corner.txt; \
+	  tail -1 $(MUX_PHASE_GATES_RUN)/$$corner.txt | grep -q "^mux-phase: PASS" || status=1; \
+	done; exit $$status
+
+# The case annotates the ss netlist with an SDF that keeps the database's escaped names, as
+# write_sdf gives them. Icarus must fail to place it, and the mux output must show no delay.
+MUX_PHASE_GATES_CASE := tests/cases/mux_phase_gates_database_names.sdf
+
+mux-phase-gates-case:
+	$(mux_phase_gates_need)
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MUX_PHASE_GATES_RUN)/ss.vvp
+	@tclsh scripts/mux_phase.tcl -sdf $(MUX_PHASE_GATES_CASE) $(MUX_PHASE_GATES_RUN)/ss.vvp $(MUX_PHASE_GATES_RUN)/case \
+	  $(MUX_PHASE_LIMIT_NS) $(MUX_PHASE_GATES_TIMEOUT_S) 9 > $(MUX_PHASE_GATES_RUN)/case.txt 2>&1; \
+	  status=$$?; cat $(MUX_PHASE_GATES_RUN)/case.txt; \
+	  test $$status -eq 1 && grep -q "lines of SDF annotation problems" $(MUX_PHASE_GATES_RUN)/case.txt \
+	    && grep -q "so the SDF was not applied" $(MUX_PHASE_GATES_RUN)/case.txt
