@@ -1,4 +1,4 @@
-# Global routing, repair on the routed lengths and antenna layer jumps
+# Global routing
 
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
@@ -27,34 +27,16 @@ global_route -congestion_iterations 30 -allow_congestion \
 write_db $flow_dir/5_0_grt.odb
 write_guides $flow_dir/5_0_grt.guide
 estimate_parasitics -global_routing
-puts "Before repair on global routes:"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
-# repair on global routes
-# Slew, capacitance and timing are repaired on the routed lengths, and only the nets that
-# repair changes are routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-puts "After repair on global routes:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-report_clock_skew
+# Repair is left to the ECO stage on the extracted route. In incremental mode every
+# repeater that repair inserts has its nets routed again by the maze router at once, and
+# in this channel that took over ten minutes without finishing the first pass of
+# repair_design.
 
-# antennas
-# Layer jumps only here. Diodes go in after detailed routing, where the real wires are known.
-repair_antennas -jumper_only
-check_placement -verbose
+# Antennas are repaired after detailed routing, where the real wires are known.
 write_guides $flow_dir/5_1_route.guide
 write_db $flow_dir/5_1_global.odb
