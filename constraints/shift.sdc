@@ -39,26 +39,6 @@ set_input_delay -clock scan_ck -min 0.0 $tester_inputs
 set_output_delay -clock scan_ck -max 22.0 [all_outputs]
 set_output_delay -clock scan_ck -min 0.0 [all_outputs]
 
-# functional data pins
-# With scan_en high a scan flop takes SCD and a clock gate passes every edge, but the
-# kit's views keep the D, DE and GATE checks unconditional. The paths into those pins
-# are capture paths, which shift does not use, so they are not timed here.
-set capture_pins {}
-foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*"] {
-  foreach name {D DE} {
-    set pin [get_pins -quiet [get_full_name $cell]/$name]
-    if {[llength $pin]} {
-      lappend capture_pins $pin
-    }
-  }
-}
-foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
-  lappend capture_pins [get_pins [get_full_name $cell]/GATE]
-}
-if {[llength $capture_pins]} {
-  set_false_path -to $capture_pins
-}
-
 # core clock mux
 # The enable flops sample the rate select and each other's enable on the falling edge of
 # their own PHY clock. They are two-flop synchronizers.
@@ -70,3 +50,25 @@ set_false_path -hold -to $mux_first_stages
 set mux_status_first_stages [get_pins {u_dram_ctl.u_sync_fast_active.meta*/D u_dram_ctl.u_sync_slow_active.meta*/D}]
 set_max_delay 10.0 -ignore_clock_latency -to $mux_status_first_stages
 set_false_path -hold -to $mux_status_first_stages
+
+# functional data pins
+# With scan_en high a scan flop takes SCD and a clock gate passes every edge, but the
+# kit's views keep the D, DE and GATE checks unconditional. The paths into those pins
+# are capture paths, which shift does not use, so they are not timed here. The mux status
+# synchronizers keep their crossing bound above.
+set bounded_pins [lmap pin $mux_status_first_stages {get_full_name $pin}]
+set capture_pins {}
+foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__s*df*"] {
+  foreach name {D DE} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin] && [get_full_name $pin] ni $bounded_pins} {
+      lappend capture_pins $pin
+    }
+  }
+}
+foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
+  lappend capture_pins [get_pins [get_full_name $cell]/GATE]
+}
+if {[llength $capture_pins]} {
+  set_false_path -to $capture_pins
+}
