@@ -536,6 +536,8 @@ Routing
 
 Global routing already counts the grid's straps and vias and the macros as blockages, so the layer adjustments hold back only what pin access and the detailed router need. On met1 the rails and the cells' pin access points leave a little over half of the tracks (0.45 held back). Every met1 pin is reached through met2, so met2 keeps 0.35. met3 and met4 carry longer wires with few vias and keep 0.15 each. Placement reads the same values. In run r04_signoff met1 and met2 were held back by only 0.30 and 0.15, and the detailed router's shorts and spacing errors lay on those two layers.
 
+Detailed routing runs until it reports no violation. Antennas are not repaired yet. Diodes added after detailed routing made the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), and a layer-jump pass on the global route left no route for a diode pass after it. The next layout repairs antennas in a single pass on the global route, which tries layer jumps before diodes.
+
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 
 Power

@@ -37,6 +37,11 @@ puts "Slew violations [sta::max_slew_violation_count], capacitance violations [s
 # in this channel that took over ten minutes without finishing the first pass of
 # repair_design.
 
-# Antennas are repaired after detailed routing, where the real wires are known.
+# antennas
+# Antennas are not repaired yet. Diodes put in after detailed routing made the router
+# start again from its first pass (9,042 diodes on 2,594 nets took a finished route back
+# to 68,100 violations), and a layer-jump pass leaves no global route for a diode pass
+# after it (GRT-0045). A single repair_antennas pass, which tries jumps before diodes,
+# is the next step.
 write_guides $flow_dir/5_1_route.guide
 write_db $flow_dir/5_1_global.odb

@@ -18,13 +18,7 @@ file mkdir $flow_dir/reports
 # The router runs until it reports no violation or stops improving.
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
 
-# antennas
-# Nets that still break the kit's ratio get diodes, and the router then mends the wires
-# around them.
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
-  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
-}
+# antennas left over
 check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
 
 # fill
