@@ -58,13 +58,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/5_route.odb $(GDS_LEFS) FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/5_route.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
-	cp $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.odb
-	cp $(FLOW_DIR)/5_route.def $(FLOW_DIR)/final.def
-	for rc in max nom min; do cp $(FLOW_DIR)/5_route_rc$$rc.spef $(FLOW_DIR)/final_rc$$rc.spef; done
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_3_final.log flow/final.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
 	klayout -zz -rd design_name=pollucite_hbb -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" \
