@@ -98,12 +98,6 @@ reason = "the PHY returns both phases of a read together, so the datapath takes 
 # Entries with an explicit destination come before the wider ones that share a source.
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["dfi_rst_n", "hb_rst_n", "ring_rst_n"]
-reason = "scan_mode routes each reset pin straight to its domain's flops, past the synchronizers; the tester holds the resets high during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.config_q"]
 to = ["u_fe.u_registers.u_clear_overflow_sync.meta"]
