@@ -57,6 +57,16 @@ standard cells without taps, fill or macros.
      - 14,842 markers, 725 LVS shorts
      - 39,835, 521,593 (sign-off area, diodes included)
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`. From r04 on,
+   * - r05_closure
+     - 4f32d0e (frozen)
+     - GDS, whole sign-off run (SIGNOFF FAIL, on pending rows it made stale and on slack and clocks); detailed routing to zero violations
+     - -15.376 / -8.255 at ss (tt -2.017 / +0.781)
+     - -2,276 / -10.7
+     - +0.017 fast and slow (ff); -0.550 shift (ss, 3 scan_in paths)
+     - 320 (global); 0 router violations
+     - 0 markers, LVS clean
+     - 503,824 (sign-off cell area)
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
