@@ -6,10 +6,11 @@ SRAM macros inside. Its west edge faces the HyperBus pad block, its east edge is
 to the DDR PHY, and the register ring and the scan pins leave on the south edge. Every signal pin is on met2 or met3 at the die edge, and the supplies are the
 met5 straps of the block's own grid.
 
-The figures in these notes marked r04_signoff come from ``make views`` on the final
-database of run r04_signoff. That layout is not signed off (see the README and
-runs/r04_signoff.rst): its routing, DRC and LVS are open and the trees miss their
-insertion targets, so the views serve early integration only.
+The insertion delays in these notes come from ``make views`` on the final database of run
+r05_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
+Neither layout is signed off (see the README and runs/r05_closure.rst): in r05_closure
+routing, DRC and LVS are clean, but setup, antennas and the core tree are open, so the
+views serve early integration only.
 
 Views
 -----
@@ -164,11 +165,10 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r04_signoff figures. They run from the rising edge at
+The insertion delays below are run r05_closure figures. They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
-cell at the port, the corner's extracted parasitics and no derate. They come from
-sign-off's extraction, so they lie above the tree script's figures in the README, which
-use the flow's own extraction (core 5.242 against 4.952 ns, fast mode at ss).
+cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -183,45 +183,45 @@ use the flow's own extraction (core 5.242 against 4.952 ns, fast mode at ss).
    * - fast
      - core
      - dfi_fast
-     - 3.691 to 5.242
-     - 1.999 to 2.883
-     - 1.285 to 1.835
+     - 2.601 to 4.079
+     - 1.440 to 2.247
+     - 0.937 to 1.438
    * - slow
      - core
      - dfi_slow
-     - 3.705 to 5.251
-     - 2.010 to 2.892
-     - 1.302 to 1.850
+     - 2.642 to 4.119
+     - 1.468 to 2.273
+     - 0.958 to 1.458
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 2.188 to 3.493
-     - 1.194 to 1.968
-     - 0.781 to 1.286
+     - 1.918 to 2.721
+     - 1.072 to 1.503
+     - 0.712 to 0.981
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 1.844 to 2.089
-     - 1.006 to 1.166
-     - 0.665 to 0.776
+     - 1.322 to 1.736
+     - 0.743 to 0.985
+     - 0.496 to 0.652
    * - shift
      - scan_ck
      - scan_ck
-     - 2.507 to 6.113
-     - 1.351 to 3.371
-     - 0.880 to 2.143
+     - 3.378 to 5.921
+     - 1.757 to 3.200
+     - 1.080 to 2.009
    * - all
      - dfi_fast, mux flops
      - dfi_fast
-     - 0.776 to 0.777
-     - 0.468 to 0.470
-     - 0.316 to 0.317
+     - 0.660 to 0.661
+     - 0.386 to 0.386
+     - 0.260 to 0.260
    * - all
      - dfi_slow, mux flops
      - dfi_slow
-     - 0.754 to 0.755
-     - 0.453 to 0.454
-     - 0.310 to 0.311
+     - 0.654 to 0.654
+     - 0.383 to 0.383
+     - 0.261 to 0.261
 
 Port budgets
 ------------
