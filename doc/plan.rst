@@ -435,7 +435,7 @@ The core tree must reach every sink through the mux and a root gate in 3.5 ns wi
      - 3.10
      - 2.7
 
-The mux and the root gates are placed at the centroid of the core sinks. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 32 registers, again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are few, so their branch has one root and one group, and a clkbuf_4 stands in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate and stand midway between the clock pins of their macros, so the gate and its wire take the place of the group and leaf levels. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC. In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns.
+The mux and the root gates are placed at the centroid of the core sinks. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 32 registers, again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are few, so their branch has one root and one group, and a clkbuf_4 stands in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate and stand midway between the clock pins of their macros, so the gate and its wire take the place of the group and leaf levels. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC. In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Routed, with sign-off's extraction rules, run r05_closure reads 4.08 ns of core insertion and 1.24 ns of skew against 5.24 ns for r04 on the same rules. The budget is not yet met: the always-on branch's few registers sit on light leaves and arrive 1.2 ns before the prefetch tags, and leaf groups of up to 32 registers span areas wide enough to break the clock-pin slew limit.
 
 Write bandwidth
 ~~~~~~~~~~~~~~~
