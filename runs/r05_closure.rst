@@ -242,8 +242,11 @@ What failed or went unchecked
 -----------------------------
 
 * ``make signoff`` was not run as one command; its parts ran side by side on the same
-  database. ``make mux-phase-gates`` on this layout was still running when this record
-  was written, and the README keeps the r04_signoff figure.
+  database.
+* ``make mux-phase-gates`` on this layout: ff passes (6.000 ns high and low at all six
+  offsets, 0.370 ns from dfi_fast to the mux output); at ss the bench's CR1 read gave no
+  word at 7,965 ns, so no phase was measured, on a netlist that misses setup by up to
+  15 ns at ss.
 * The ECO stage (``make eco``) was written but not run.
 * Antenna repair is not in the layout.
 * The next layout: one repair_antennas pass on the global route, the ECO stage into the
