@@ -524,7 +524,7 @@ The macros stand in two rows flush with the north and south core edges, with the
 
 The channel between the rows is about 900 um tall. The front end and the hb_ck sides of the FIFOs take its west end, the DFI datapath and scheduler its east end, and the tags of both buffers the middle. The fill path is therefore next to the PHY. The read-return bus and the drain bus each cross the long axis once. Soft blockages keep cells out of the gaps between macros.
 
-The placer does not find the west end by itself. In run r04_signoff the read-return words stood at the east edge, 2 mm from the front end that reads them, and the crossing path into the front end's output register took 12.7 ns against its 10 ns bound. Global placement therefore holds the front end, the hb_ck sides of the three FIFOs (the command and write data words and their write pointers, and the read-return read pointer) and the read-return words in an exclusive region at the west end of the channel, together with every cell whose loads or drivers all belong to that group. The region spans the channel's height less 20 um at each side and is as wide as the group's cell area needs at 90% of the placement density. It is removed after global placement. The read-return words are written from the macro read, which has two core cycles (24 ns), so the bus crosses the channel on that path rather than on the 10 ns crossing.
+The placer does not find the west end by itself. In run r04_signoff the read-return words stood at the east edge, 2 mm from the front end that reads them, and the crossing path into the front end's output register took 12.7 ns against its 10 ns bound. Global placement therefore holds the front end, the hb_ck sides of the three FIFOs (the command and write data words and their write pointers, and the read-return read pointer) and the read-return words in an exclusive region at the west end of the channel, together with every cell whose loads or drivers all belong to that group. The read multiplexers of the command and write data FIFOs, that is every cell on a path from a stored word to the D pin of the FIFO's head register, join the region too, so that only the head registers' inputs cross its edge. In run r05_closure the multiplexers stood outside, and about 1,600 storage outputs crossed the edge: global routing detoured nets of 120 um by over 2 mm there, and those nets broke the slew limit by up to 15 ns. The region spans the channel's height less 20 um at each side and is as wide as the group's cell area needs at 60% of the placement density, because the multiplexers need more wire per cell than the channel's average. It is removed after global placement. The read-return words are written from the macro read, which has two core cycles (24 ns), so the bus crosses the channel on that path rather than on the 10 ns crossing.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
@@ -536,7 +536,9 @@ Routing
 
 Global routing already counts the grid's straps and vias and the macros as blockages, so the layer adjustments hold back only what pin access and the detailed router need. On met1 the rails and the cells' pin access points leave a little over half of the tracks (0.45 held back). Every met1 pin is reached through met2, so met2 keeps 0.35. met3 and met4 carry longer wires with few vias and keep 0.15 each. Placement reads the same values. In run r04_signoff met1 and met2 were held back by only 0.30 and 0.15, and the detailed router's shorts and spacing errors lay on those two layers.
 
-Detailed routing runs until it reports no violation. Antennas are not repaired yet. Diodes added after detailed routing made the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), and a layer-jump pass on the global route left no route for a diode pass after it. The next layout repairs antennas in a single pass on the global route, which tries layer jumps before diodes.
+Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
+
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

@@ -161,11 +161,43 @@ set root_gates {}
 foreach branch {fifo pb wcb sched} {
   lappend root_gates {*}[find_insts u_clocks.u_${branch}_gate.u_icg]
 }
+# The gates between each enable flop and its NAND go with them, but for gates that also
+# drive other logic.
+proc enable_logic {nand} {
+  set found {}
+  set nets [list [[$nand findITerm B] getNet]]
+  for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set source [driver $net]
+      if {$source eq "" || [$source findITerm CLK] ne "NULL" || [$source findITerm CLK_N] ne "NULL" ||
+          [llength [$net getITerms]] > 3} {
+        continue
+      }
+      lappend found $source
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 place_column [concat $mux_cells $root_gates] $core_center
-place_column [concat [find_insts u_clocks.u_core_mux.u_nand_fast.u_nand] [find_insts u_clocks.u_core_mux.u_fast_reset.*] \
-  [find_insts u_clocks.u_core_mux.*_fast_*]] [list [expr {$center_x + $column_width}] $center_y]
-place_column [concat [find_insts u_clocks.u_core_mux.u_nand_slow.u_nand] [find_insts u_clocks.u_core_mux.u_slow_reset.*] \
-  [find_insts u_clocks.u_core_mux.*_slow_*]] [list [expr {$center_x - $column_width}] $center_y]
+foreach {side offset} [list fast $column_width slow [expr {-$column_width}]] {
+  set nand [find_insts u_clocks.u_core_mux.u_nand_$side.u_nand]
+  set cells [concat $nand [find_insts u_clocks.u_core_mux.u_${side}_reset.*] [find_insts u_clocks.u_core_mux.*_${side}_*]]
+  foreach cell [enable_logic $nand] {
+    if {$cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  puts "Mux column $side: [llength $cells] cells"
+  place_column $cells [list [expr {$center_x + $offset}] $center_y]
+}
 set hb_cells [concat [find_insts u_clocks.u_hb_mux.*] [find_insts u_clocks.u_hb_gate.u_icg]]
 place_column $hb_cells $hb_center
 detailed_placement
@@ -194,7 +226,8 @@ foreach gate $gates {
 # ring_ck tree.
 set top_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_stand_in sky130_fd_sc_hd__clkbuf_4
-set leaf_sinks 32
+set leaf_sinks 20
+set leaf_span [expr {int(180.0 * $dbu)}]
 
 proc point_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -222,10 +255,12 @@ proc centroid {members} {
   return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 
+# The output net's name differs from the buffer's, since a SPEF node such as NAME:12
+# would read as a pin of the buffer.
 proc add_buffer {master name input point} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -234,21 +269,35 @@ proc add_buffer {master name input point} {
   return $output
 }
 
-# Groups of at most size members, split at medians.
-proc leaf_groups {members size} {
-  if {[llength $members] <= $size} {
+# A group is split while it has more than leaf_sinks members or spans more than
+# leaf_span (half perimeter), so that no leaf wire breaks the clock-pin slew limit.
+proc needs_split {members} {
+  global leaf_sinks leaf_span
+  if {[llength $members] < 2} {
+    return 0
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[llength $members] > $leaf_sinks || $span > $leaf_span}]
+}
+
+# Groups split at medians until none needs a split.
+proc leaf_groups {members} {
+  if {![needs_split $members]} {
     return [list $members]
   }
   set groups {}
   foreach half [halves $members] {
-    lappend groups {*}[leaf_groups $half $size]
+    lappend groups {*}[leaf_groups $half]
   }
   return $groups
 }
 
 # Builds the levels below a branch net, down to its registers.
 proc build_top_levels {net name root_point stand_in} {
-  global top_buffer leaf_sinks
+  global top_buffer
   set members {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
@@ -267,16 +316,13 @@ proc build_top_levels {net name root_point stand_in} {
   }
 
   # roots
-  # Two root buffers at the gate share a gated branch between them, one half each. The
-  # always-on registers are few, so their branch keeps one root and one group, whose
-  # buffer stands at their centroid.
-  if {$stand_in eq ""} {
+  # Two root buffers at the gate share the branch between them, one half each.
+  if {[llength $members] > 1} {
     set halves_of_branch [halves $members]
-    set splits 2
   } else {
     set halves_of_branch [list $members]
-    set splits 0
   }
+  set splits 2
   set group_index 0
   set leaf_count 0
   set root_index 0
@@ -289,7 +335,7 @@ proc build_top_levels {net name root_point stand_in} {
     for {set split 0} {$split < $splits} {incr split} {
       set parts {}
       foreach group $groups {
-        if {[llength $group] > $leaf_sinks} {
+        if {[needs_split $group]} {
           lappend parts {*}[halves $group]
         } else {
           lappend parts $group
@@ -302,7 +348,7 @@ proc build_top_levels {net name root_point stand_in} {
     foreach group $groups {
       set group_net [add_buffer $top_buffer ${name}_top_1_$group_index $root [centroid $group]]
       set leaf_index 0
-      foreach leaf [leaf_groups $group $leaf_sinks] {
+      foreach leaf [leaf_groups $group] {
         set leaf_net [add_buffer $top_buffer ${name}_leaf_${group_index}_$leaf_index $group_net [centroid $leaf]]
         foreach member $leaf {
           [lindex $member 0] connect $leaf_net
@@ -315,6 +361,38 @@ proc build_top_levels {net name root_point stand_in} {
   }
   puts [format "Branch %s: %d sinks, %d roots, %d groups, %d leaves" $name [llength $members] $root_index $group_index $leaf_count]
 }
+
+# scan_ck trunk
+# Placement buffered scan_ck as a data input, and the muxes now stand far apart. Its port
+# buffer becomes a clkbuf_16 at the pin, and each mux's scan NAND gets a clkbuf_16 beside
+# it, so that every tree sees the same two cells ahead of its mux in shift mode.
+set scan_port_net [[$block findBTerm scan_ck] getNet]
+set scan_buffer ""
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set scan_buffer [$iterm getInst]
+  }
+}
+if {$scan_buffer eq "" || ![string match *__buf_* [[$scan_buffer getMaster] getName]]} {
+  error "scan_ck has no port buffer"
+}
+$scan_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set box [[$block findBTerm scan_ck] getBBox]
+$scan_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMin] + int(5 * $dbu)}]
+set scan_trunk [[$scan_buffer findITerm X] getNet]
+set scan_feeds 0
+foreach iterm [$scan_trunk getITerms] {
+  if {[$iterm isInputSignal]} {
+    set load [$iterm getInst]
+    $iterm disconnect
+    set feed [add_buffer sky130_fd_sc_hd__clkbuf_16 [$load getName]_scan_feed $scan_trunk \
+      [lrange [point_of $iterm] 0 1]]
+    $iterm connect $feed
+    incr scan_feeds
+  }
+}
+puts "scan_ck trunk [$scan_trunk getName]: $scan_feeds feeds"
+detailed_placement
 
 set branches {
   core_always u_clocks.u_core_mux.u_nand_out.u_nand Y 1
@@ -377,8 +455,14 @@ foreach {iterm net} $held {
     }
   }
   $inst setLocation {*}[centroid $pins]
-  $iterm connect [dict get $sram_roots $branch]
-  puts "Clock gate [$inst getName] on [[dict get $sram_roots $branch] getName], [llength $pins] macro clock pins"
+
+  # A feed buffer midway between the root and the gate takes the group level's place.
+  set root_location [[$block findInst ${branch}_top_0_sram] getLocation]
+  set middle [list [expr {([lindex $root_location 0] + [lindex [centroid $pins] 0]) / 2}] \
+    [expr {([lindex $root_location 1] + [lindex [centroid $pins] 1]) / 2}]]
+  set feed [add_buffer $top_buffer [$inst getName]_feed [dict get $sram_roots $branch] $middle]
+  $iterm connect $feed
+  puts "Clock gate [$inst getName] on [$feed getName], [llength $pins] macro clock pins"
 }
 
 # The builder can leave a buffer outside the core or over an SRAM, next to a port-1
@@ -412,6 +496,27 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation $x $y
 }
+
+# ring_ck delay
+# In shift mode scan_ck reaches the port registers of all trees, and the short ring_ck
+# tree would clock its own about 1.6 ns ahead of the others' mean. One delay buffer at
+# its root brings it closer. Functional ring_ck ports keep over 20 ns of budget.
+insert_buffer -net ring_clk -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+  -buffer_name ring_clock_delay -net_name ring_clock_delayed
+
+# wide rule
+# The trunks and upper levels run up to 1.5 mm on met3 and met4, where a wire of twice
+# the width and spacing halves the resistance that sets their slew.
+create_ndr -name clock_wide -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+$scan_trunk setNonDefaultRule [$block findNonDefaultRule clock_wide]
+set wide_nets 1
+foreach net [$block getNets] {
+  if {[regexp {(_trunk[0-9]*|_top_[0-9]+_[0-9a-z]+_clock|_stand_in_clock|_feed_clock)$} [$net getName]]} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_wide]
+    incr wide_nets
+  }
+}
+puts "Clock nets on the wide rule: $wide_nets"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -460,6 +565,14 @@ write_db $flow_dir/4_1_tree.odb
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# wire repair
+# The tree moved the mux, the gates and their enables, and the repeaters of their nets
+# stayed behind.
+repair_design
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 # timing repair at both corners

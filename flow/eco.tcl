@@ -1,48 +1,79 @@
-# Timing and electrical ECO on the routed database
+# Timing and electrical ECO on the routed database, one mode a session
+#
+# MODE is fast, shift or slow; INPUT_DB and OUTPUT_DB name the databases and SPEF the
+# prefix of the extracted parasitics. Fast mode repairs wires, setup and hold; shift and
+# slow mode repair hold only. Cells that the repair leaves alone keep their place and
+# their wires. The nets whose pins changed lose their wires and are listed in
+# OUTPUT_DB.nets for the routing step (flow/eco_route.tcl).
 
 set flow_dir $::env(FLOW_DIR)
+set mode $::env(MODE)
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/libraries.tcl
-read_db $flow_dir/5_route.odb
+read_db $::env(INPUT_DB)
 source flow/cell_setup.tcl
-set ::clock_tree_built 1
-read_constraints {constraints/fast.sdc flow/scan_free.sdc}
-set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-file mkdir $flow_dir/reports
 set block [ord::get_db_block]
 
-# extracted parasitics
-foreach {corner rules} {slow max typical nom fast min} {
-  read_spef -corner $corner $flow_dir/5_route_rc$rules.spef
+set ::clock_tree_built 1
+if {$mode eq "fast"} {
+  set constraints {constraints/fast.sdc flow/scan_free.sdc}
+} else {
+  set constraints [list constraints/$mode.sdc]
 }
-puts "Before the ECO:"
+read_constraints $constraints
+set_propagated_clock [all_clocks]
+
+# extracted parasitics
+# Nets changed by an earlier mode's session have no parasitics in the files, and count
+# as wires of no length.
+foreach {corner rules} {slow max typical nom fast min} {
+  read_spef -corner $corner $::env(SPEF)_rc$rules.spef
+}
+puts "Mode $mode before the ECO:"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
-# cells before the ECO
+# nets and cells before the ECO
+# A net's signature lists its pins with their cells' masters and locations. Repair also
+# swaps pins and moves loads to clones without touching a cell, so nets are compared
+# rather than cells.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
 }
 
 # repair
-# Only new and resized cells may move, so the routed wires of every other cell stay valid.
 remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+if {$mode eq "fast"} {
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+}
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+
+# legalization
+# Only new and resized cells may move, so the routed wires of every other cell stay valid.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] &&
-      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -53,49 +84,42 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement -verbose
 
-# A net whose cells were added, resized or moved is routed again from its global route.
+# changed nets
+# A net whose pins, or whose pins' cells, changed loses its wires.
 set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+set listed $::env(INPUT_DB).nets
+if {[file exists $listed]} {
+  set handle [open $listed]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      dict set changed_nets $name 1
     }
   }
+  close $handle
 }
-dict for {name net} $changed_nets {
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net])} {
+    continue
+  }
+  dict set changed_nets $name 1
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_1_congestion.rpt
-global_connect
-detailed_route -output_drc $flow_dir/reports/6_1_route_drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
-  detailed_route -output_drc $flow_dir/reports/6_1_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $flow_dir/reports/6_1_antennas.rpt
+puts "ECO $mode: $added cells added, [dict size $changed_nets] nets to route"
+set handle [open $::env(OUTPUT_DB).nets w]
+puts $handle [join [dict keys $changed_nets] "\n"]
+close $handle
 
-# fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
 global_connect
 check_supplies
-write_db $flow_dir/6_eco.odb
-write_def $flow_dir/6_eco.def
-
-# extracted timing
-source flow/extract.tcl
-extract_corners $flow_dir/6_eco
-puts "After the ECO:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+write_db $::env(OUTPUT_DB)

@@ -4,12 +4,11 @@ set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/libraries.tcl
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/6_eco.odb
 source flow/cell_setup.tcl
 
-# The tree stage names each top-level clock net after its buffer. A SPEF node such as
-# core_pb_leaf_0_3:12 then reads as a pin of that buffer, and the net's parasitics are
-# lost (STA-1652), so such nets get a suffix.
+# A net named like an instance reads in SPEF as a pin of that instance, and its
+# parasitics are lost (STA-1652), so any such net gets a suffix.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -121,9 +121,84 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Members of the west region: the cells that the patterns name, then every cell whose
-# loads, or whose drivers, are all members or HyperBus ports.
-proc west_members {patterns} {
+proc is_logic {inst} {
+  return [expr {![$inst isBlock] && [[$inst getMaster] getType] eq "CORE" &&
+                [$inst findITerm CLK] eq "NULL" && [$inst findITerm GATE] eq "NULL"}]
+}
+
+proc matching_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {$found eq ""} {
+    error "no instance matches $pattern"
+  }
+  return $found
+}
+
+# Logic on the paths from the storage registers to the D pins of the head registers: the
+# read multiplexers of a FIFO.
+proc read_cone {storage_pattern head_pattern} {
+  set forward [dict create]
+  set nets {}
+  foreach inst [matching_insts $storage_pattern] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_logic $inst] && ![dict exists $forward [$inst getName]]} {
+        dict set forward [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set cone {}
+  set visited [dict create]
+  set nets {}
+  foreach inst [matching_insts $head_pattern] {
+    set pin [$inst findITerm D]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend nets [$pin getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [is_logic $inst] && ![dict exists $visited [$inst getName]]} {
+        dict set visited [$inst getName] 1
+        if {[dict exists $forward [$inst getName]]} {
+          lappend cone [$inst getName]
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Members of the west region: the cells that the patterns name and the read cones, then
+# every cell whose loads, or whose drivers, are all members or HyperBus ports.
+proc west_members {patterns cones} {
   set block [ord::get_db_block]
   set members [dict create]
   foreach inst [$block getInsts] {
@@ -136,6 +211,16 @@ proc west_members {patterns} {
   }
   if {[dict size $members] == 0} {
     error "no instance matches the west region's patterns"
+  }
+  foreach {storage head} $cones {
+    set cone [read_cone $storage $head]
+    if {$cone eq ""} {
+      error "no read logic between $storage and $head"
+    }
+    puts "Read cone of $head: [llength $cone] cells"
+    foreach name $cone {
+      dict set members $name 1
+    }
   }
   for {set round 0} {$round < 12} {incr round} {
     set added 0
@@ -213,7 +298,7 @@ if {$step eq "global"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set members [west_members $west_region_cells]
+  set members [west_members $west_region_cells $west_region_cones]
   set member_area 0.0
   foreach name $members {
     set master [[$block findInst $name] getMaster]

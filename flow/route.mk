@@ -39,13 +39,22 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.hash
 
 route: $(FLOW_DIR)/5_route.odb
 
-# ECO on the routed database: the last timing and electrical repair. It is not yet part
-# of the GDS, which is still written from the detailed route.
-$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/extract.tcl FORCE
+# ECO on the routed database: the last timing and electrical repair
+# Fast mode repairs wires, setup and hold, then shift and slow mode repair hold, each in a
+# session of its own on the extracted parasitics of the detailed route. The changed nets
+# are then routed again.
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
-	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_eco.log flow/eco.tcl
+	rm -f $(FLOW_DIR)/6_*.odb.nets
+	MODE=fast INPUT_DB=$(FLOW_DIR)/5_route.odb OUTPUT_DB=$(FLOW_DIR)/6_1_fast.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_fast.log flow/eco.tcl
+	MODE=shift INPUT_DB=$(FLOW_DIR)/6_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/6_2_shift.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_shift.log flow/eco.tcl
+	MODE=slow INPUT_DB=$(FLOW_DIR)/6_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_slow.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_slow.log flow/eco.tcl
+	INPUT_DB=$(FLOW_DIR)/6_3_slow.odb $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_4_route.log flow/eco_route.tcl
 
 eco: $(FLOW_DIR)/6_eco.odb
 
@@ -58,7 +67,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/5_route.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_eco.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash

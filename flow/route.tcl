@@ -38,10 +38,14 @@ puts "Slew violations [sta::max_slew_violation_count], capacitance violations [s
 # repair_design.
 
 # antennas
-# Antennas are not repaired yet. Diodes put in after detailed routing made the router
-# start again from its first pass (9,042 diodes on 2,594 nets took a finished route back
-# to 68,100 violations), and a layer-jump pass leaves no global route for a diode pass
-# after it (GRT-0045). A single repair_antennas pass, which tries jumps before diodes,
-# is the next step.
+# One pass on the global route, layer jumps first and diodes where a jump cannot serve,
+# with a margin for the detailed router's longer wires. Diodes after detailed routing
+# send the router back to its first pass, so only what is left then is repaired there.
+# If the pass stops, its error is printed and the repair after detailed routing takes
+# every antenna.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20} message]} {
+  puts "Antenna repair on the global route stopped: $message"
+}
+check_placement -verbose
 write_guides $flow_dir/5_1_route.guide
 write_db $flow_dir/5_1_global.odb

@@ -19,6 +19,11 @@ file mkdir $flow_dir/reports
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
 
 # antennas left over
+# Each round of diodes reroutes only the nets that they touch.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
+  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
+}
 check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
 
 # fill

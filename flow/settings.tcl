@@ -64,9 +64,16 @@ set west_region_cells {
   u_wdat_fifo.storage* u_wdat_fifo.wptr* u_wdat_fifo.gen_rptr_sync* u_wdat_fifo.rptr*
   u_rret_fifo.storage* u_rret_fifo.rptr* u_rret_fifo.gen_wptr_sync* u_rret_fifo.r_ready*
 }
+# The read multiplexers of the write data and command FIFOs join their storage, so that
+# only the head registers' inputs leave the region rather than every storage output.
+set west_region_cones {
+  u_wdat_fifo.storage* u_wdat_fifo.r_data*
+  u_cmd_fifo.storage* u_cmd_fifo.r_data*
+}
 # The placer packs a region's members at the global target density at least, and timing
-# repair during placement adds to them, so the region is sized well below it.
-set west_region_density [expr {0.7 * $place_density}]
+# repair during placement adds to them, so the region is sized well below it. The
+# multiplexers need more wire per cell than the channel's average.
+set west_region_density [expr {0.6 * $place_density}]
 # Registers that drive output ports stand this far inside the core's edge.
 set port_register_inset 5.0
 set wide_net_loads 500

@@ -1,0 +1,68 @@
+# Routing of the ECO: the nets that the mode sessions changed, then antennas, fill and
+# extraction
+
+set flow_dir $::env(FLOW_DIR)
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/libraries.tcl
+read_db $::env(INPUT_DB)
+source flow/cell_setup.tcl
+set ::clock_tree_built 1
+read_constraints {constraints/fast.sdc flow/scan_free.sdc}
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $flow_dir/reports
+set block [ord::get_db_block]
+
+# changed nets
+set handle [open $::env(INPUT_DB).nets]
+set names [split [string trim [read $handle]] "\n"]
+close $handle
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO net $name is not in the database"
+  }
+  lappend nets $net
+}
+puts "ECO nets to route: [llength $nets]"
+if {[llength $nets] == 0} {
+  error "the ECO changed no net"
+}
+
+# global route
+# Incremental routing takes only the nets that change after it starts, so each listed
+# net has its pins connected again.
+global_route -start_incremental
+foreach net $nets {
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_congestion.rpt
+
+# detailed route and antennas
+detailed_route -output_drc $flow_dir/reports/6_4_route_drc.rpt -verbose 1
+check_antennas -report_file $flow_dir/reports/6_4_antennas.rpt
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+write_db $flow_dir/6_eco.odb
+write_def $flow_dir/6_eco.def
+
+# extracted timing
+source flow/extract.tcl
+extract_corners $flow_dir/6_eco
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
