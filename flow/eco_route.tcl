@@ -47,15 +47,21 @@ foreach net $nets {
 }
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_congestion.rpt
 
-# detailed route and antennas
+# detailed route
 detailed_route -output_drc $flow_dir/reports/6_4_route_drc.rpt -verbose 1
+write_db $flow_dir/6_4_detail.odb
+
+# antennas
+# Each round of diodes sends the router over the nets that they touch.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
+  detailed_route -output_drc $flow_dir/reports/6_4_route_drc.rpt -verbose 1
+}
 check_antennas -report_file $flow_dir/reports/6_4_antennas.rpt
 
 # fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-check_supplies
+source flow/fill.tcl
+fill_and_check
 write_db $flow_dir/6_eco.odb
 write_def $flow_dir/6_eco.def
 

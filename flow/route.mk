@@ -31,7 +31,7 @@ $(FLOW_DIR)/route.hash: $(FLOW_DIR)/4_cts.odb $(ROUTE_INPUTS) flow/route.tcl FOR
 $(FLOW_DIR)/5_1_global.odb: $(FLOW_DIR)/route.hash
 	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/5_1_route.log flow/route.tcl
 
-$(FLOW_DIR)/detail_route.hash: $(FLOW_DIR)/5_1_global.odb $(ROUTE_INPUTS) flow/route_detail.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/detail_route.hash: $(FLOW_DIR)/5_1_global.odb $(ROUTE_INPUTS) flow/route_detail.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.hash
@@ -43,7 +43,7 @@ route: $(FLOW_DIR)/5_route.odb
 # Fast mode repairs wires, setup and hold, then shift and slow mode repair hold, each in a
 # session of its own on the extracted parasitics of the detailed route. The changed nets
 # are then routed again.
-$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash

@@ -15,22 +15,19 @@ read_guides $flow_dir/5_1_route.guide
 file mkdir $flow_dir/reports
 
 # detailed route
-# The router runs until it reports no violation or stops improving.
+# The router runs until it reports no violation or stops improving. Its result is saved
+# at once, since what follows can stop the session.
 detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
+write_db $flow_dir/5_2_detail.odb
 
-# antennas left over
-# Each round of diodes reroutes only the nets that they touch.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
-  detailed_route -output_drc $flow_dir/reports/5_2_route_drc.rpt -verbose 1
-}
+# antennas
+# Nets still over the ratio get their diodes in the ECO stage, whose detailed route takes
+# them with the ECO's own nets.
 check_antennas -report_file $flow_dir/reports/5_2_antennas.rpt
 
 # fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-check_supplies
+source flow/fill.tcl
+fill_and_check
 
 # The database and DEF are written before any extraction, which drops the router's patches.
 write_db $flow_dir/5_route.odb
