@@ -36,14 +36,28 @@ if {[llength $nets] == 0} {
 }
 
 # global route
-# Incremental routing takes only the nets that change after it starts, so each listed
-# net has its pins connected again.
+# Incremental routing takes only the nets that change after it starts, and it skipped
+# nets that an earlier session had created (run r06_closure left 96 of them unrouted).
+# Each listed net is therefore made again in this session, under its own name and with
+# its own type and rule, and its pins move to it.
 global_route -start_incremental
 foreach net $nets {
+  set name [$net getName]
+  set copy [odb::dbNet_create $block ${name}_eco]
+  $copy setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy setNonDefaultRule [$net getNonDefaultRule]
+  }
   foreach iterm [$net getITerms] {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $copy
   }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  odb::dbNet_destroy $net
+  $copy rename $name
 }
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_congestion.rpt
 
