@@ -7,10 +7,12 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r05_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
-Neither layout is signed off (see the README and runs/r05_closure.rst): in r05_closure
-routing, DRC and LVS are clean, but setup, antennas and the core tree are open, so the
-views serve early integration only.
+r06_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
+Neither layout is signed off (see the README and runs/r06_closure.rst): in r06_closure
+177 nets that the ECO made are unrouted, and setup at ss, hold at tt and ff, antennas
+and the core tree are open, so the views serve early integration only. The ring_ck tree
+carries a delay buffer at its root since r06_closure, so its insertion is about 1.4 ns
+later at ss than in r05_closure.
 
 Views
 -----
@@ -165,7 +167,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r05_closure figures. They run from the rising edge at
+The insertion delays below are run r06_closure figures. They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -183,45 +185,45 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.601 to 4.079
-     - 1.440 to 2.247
-     - 0.937 to 1.438
+     - 2.159 to 3.604
+     - 1.194 to 1.973
+     - 0.781 to 1.271
    * - slow
      - core
      - dfi_slow
-     - 2.642 to 4.119
-     - 1.468 to 2.273
-     - 0.958 to 1.458
+     - 2.179 to 3.624
+     - 1.200 to 1.977
+     - 0.792 to 1.281
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 1.918 to 2.721
-     - 1.072 to 1.503
-     - 0.712 to 0.981
+     - 1.515 to 2.390
+     - 0.836 to 1.306
+     - 0.562 to 0.866
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 1.322 to 1.736
-     - 0.743 to 0.985
-     - 0.496 to 0.652
+     - 2.785 to 3.118
+     - 1.500 to 1.721
+     - 0.978 to 1.128
    * - shift
      - scan_ck
      - scan_ck
-     - 3.378 to 5.921
-     - 1.757 to 3.200
-     - 1.080 to 2.009
+     - 2.177 to 3.809
+     - 1.200 to 2.095
+     - 0.802 to 1.377
    * - all
      - dfi_fast, mux flops
      - dfi_fast
-     - 0.660 to 0.661
-     - 0.386 to 0.386
-     - 0.260 to 0.260
+     - 0.677 to 0.678
+     - 0.410 to 0.410
+     - 0.278 to 0.278
    * - all
      - dfi_slow, mux flops
      - dfi_slow
-     - 0.654 to 0.654
-     - 0.383 to 0.383
-     - 0.261 to 0.261
+     - 0.700 to 0.701
+     - 0.412 to 0.412
+     - 0.282 to 0.283
 
 Port budgets
 ------------

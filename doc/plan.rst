@@ -426,7 +426,7 @@ The core tree must reach every sink through the mux and a root gate in 3.5 ns wi
      - 0.6
      - 0.63
      - 0.5
-   * - Leaf buffer, at most 32 registers
+   * - Leaf buffer, at most 20 registers within 180 um
      - 0.4
      - 0.45
      - 0.4
@@ -435,7 +435,9 @@ The core tree must reach every sink through the mux and a root gate in 3.5 ns wi
      - 3.10
      - 2.7
 
-The mux and the root gates are placed at the centroid of the core sinks. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 32 registers, again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are few, so their branch has one root and one group, and a clkbuf_4 stands in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate and stand midway between the clock pins of their macros, so the gate and its wire take the place of the group and leaf levels. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC. In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Routed, with sign-off's extraction rules, run r05_closure reads 4.08 ns of core insertion and 1.24 ns of skew against 5.24 ns for r04 on the same rules. The budget is not yet met: the always-on branch's few registers sit on light leaves and arrive 1.2 ns before the prefetch tags, and leaf groups of up to 32 registers span areas wide enough to break the clock-pin slew limit.
+The mux and the root gates are placed at the centroid of the core sinks, with the gates between each enable flop and its NAND beside that NAND. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 20 registers that span at most 180 um (half perimeter), again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are built the same way, with a clkbuf_4 standing in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate, through a feed buffer midway, and stand midway between the clock pins of their macros. The trunks, root and group nets and the SRAM feeds are routed with twice the width and spacing on met3 and met4, which halves the resistance that sets their slew. In run r06_closure the detailed router left 150 wire pieces on those nets under the minimum area of met3 and met4 without reporting them, which sign-off's DRC finds, so the rule needs minimum-area patches or has to go. scan_ck has a clkbuf_16 at its pin and one beside each mux's scan NAND, and a delay buffer at the ring_ck root brings the short ring tree closer to the other trees' mean in shift mode, where scan_ck reaches them all. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC.
+
+In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Meeting it needs one more level between the group and leaf buffers, or mux and root gates closer to the branches they drive, which is a floorplan change.
 
 Write bandwidth
 ~~~~~~~~~~~~~~~
@@ -538,7 +540,7 @@ Global routing already counts the grid's straps and vias and the macros as block
 
 Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
 
-The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

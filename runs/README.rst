@@ -67,6 +67,16 @@ standard cells without taps, fill or macros.
      - 0 markers, LVS clean
      - 503,824 (sign-off cell area)
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`. From r04 on,
+   * - r06_closure
+     - 4f32d0e (frozen)
+     - GDS, whole sign-off run (SIGNOFF FAIL: 177 ECO nets left unrouted, fast setup and outputs at ss, hold at tt and ff, port skew); ECO stage in the layout
+     - -0.883 (outputs -1.286) / met at ss
+     - -58.2 / 0
+     - -0.073 (ff, every mode, 14 scan-data endpoints); ss met
+     - 0 (global); 0 router violations
+     - 150 markers (minimum area on the double-width clock nets), 177 LVS opens
+     - 571,733 (sign-off cell area, diodes included)
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
