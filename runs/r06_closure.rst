@@ -40,7 +40,7 @@ Causes and fixes
   then incremental routing of the changed nets (plan, Routing). A first version compared
   cells only; on a trial on the r05 database ten nets whose pins had been swapped or
   moved to a clone kept their old wires and the detailed router stopped with DRT-0206.
-  Nets are now compared by their pins, and the same trial routed to zero violations.
+  Nets are now compared by their pins, and the same trial routed to zero violations. That trial also left 186 nets without any wire, the fault that sign-off found in this run (see Sign-off), which was not looked for then.
 
 .. image:: r06_closure.png
    :width: 600
@@ -213,7 +213,7 @@ Own checks (``make signoff``'s list, run side by side on final.odb):
    * - ``make mux-phase``
      - PASS: 6.000 ns
    * - ``make mux-phase-gates`` (SDF at ss and ff)
-     - not finished: both corners were still simulating 55 minutes after the start, when this record was written
+     - FAIL: ss 6.028 ns high and 5.972 ns low, ff 6.046 ns high and 5.954 ns low, the same at all six offsets, in both switches and in steady fast mode (dfi_fast to the mux output 1.137 ns at ss, 0.388 ns at ff); the bench now completes at ss. The 28 to 46 ps lost from the low phase is duty-cycle distortion on the path from the port through the port buffer and the NANDs, not a glitch of the switch. It took 63 minutes
    * - ``make utilization``
      - PASS: 50.87%
    * - ``make scan-flush``
