@@ -216,11 +216,13 @@ foreach gate $gates {
 }
 
 # top levels
-# Each branch gets three levels of placed buffers: two at its root gate, each driving one
-# half of the branch's sinks, four for each half at the centroids of its quarters, and
-# leaf buffers that each clock a group of at most leaf_sinks registers. Every split is
-# at the median across the longer side of the group. A group of few
-# sinks is not split, and its buffer drives a single buffer below. The always-on registers
+# Each branch gets four levels of placed buffers: two at its root gate, each driving one
+# half of the branch's sinks, four for each half at the centroids of its quarters,
+# sub-group buffers that each drive at most sub_leaves leaves, and leaf buffers that each
+# clock a group of at most leaf_sinks registers. Every split is at the median across the
+# longer side of the group. A group of few sinks is not split, and its buffer drives a
+# single buffer below. In run r06_closure, with three levels, a group buffer drove 14 to
+# 28 leaves and its stage took up to 1.2 ns at ss. The always-on registers
 # of each mux output get a buffer in place of the root gate, so that every branch has the
 # same number of cells between the mux and its registers. The tree builder makes only the
 # ring_ck tree.
@@ -228,6 +230,9 @@ set top_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_stand_in sky130_fd_sc_hd__clkbuf_4
 set leaf_sinks 20
 set leaf_span [expr {int(180.0 * $dbu)}]
+set sub_leaves 4
+set root_splits 2
+set group_splits 2
 
 proc point_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -295,6 +300,20 @@ proc leaf_groups {members} {
   return $groups
 }
 
+# Sub-groups of a group's leaves, each a list of {members x y}, split at medians of the
+# leaves' centroids until none has more than sub_leaves leaves.
+proc sub_groups {leaves} {
+  global sub_leaves
+  if {[llength $leaves] <= $sub_leaves} {
+    return [list $leaves]
+  }
+  set groups {}
+  foreach half [halves $leaves] {
+    lappend groups {*}[sub_groups $half]
+  }
+  return $groups
+}
+
 # Builds the levels below a branch net, down to its registers.
 proc build_top_levels {net name root_point stand_in} {
   global top_buffer
@@ -316,14 +335,24 @@ proc build_top_levels {net name root_point stand_in} {
   }
 
   # roots
-  # Two root buffers at the gate share the branch between them, one half each.
-  if {[llength $members] > 1} {
-    set halves_of_branch [halves $members]
-  } else {
-    set halves_of_branch [list $members]
+  # Root buffers at the gate share the branch between them, one part each, split
+  # root_splits times at medians.
+  global root_splits group_splits
+  set halves_of_branch [list $members]
+  for {set split 0} {$split < $root_splits} {incr split} {
+    set parts {}
+    foreach part $halves_of_branch {
+      if {[llength $part] > 1} {
+        lappend parts {*}[halves $part]
+      } else {
+        lappend parts $part
+      }
+    }
+    set halves_of_branch $parts
   }
-  set splits 2
+  set splits $group_splits
   set group_index 0
+  set sub_count 0
   set leaf_count 0
   set root_index 0
   foreach half $halves_of_branch {
@@ -344,22 +373,41 @@ proc build_top_levels {net name root_point stand_in} {
       set groups $parts
     }
 
-    # leaves
+    # sub-groups and leaves
+    # The leaves of a group are split at medians into sub-groups of at most sub_leaves,
+    # each with its buffer at the centroid of its registers. A group of few leaves still
+    # gets one sub-group, so that every register sits below the same number of cells.
     foreach group $groups {
       set group_net [add_buffer $top_buffer ${name}_top_1_$group_index $root [centroid $group]]
-      set leaf_index 0
+      set leaves {}
       foreach leaf [leaf_groups $group] {
-        set leaf_net [add_buffer $top_buffer ${name}_leaf_${group_index}_$leaf_index $group_net [centroid $leaf]]
-        foreach member $leaf {
-          [lindex $member 0] connect $leaf_net
+        lappend leaves [list $leaf {*}[centroid $leaf]]
+      }
+      set sub_index 0
+      set leaf_index 0
+      foreach sub [sub_groups $leaves] {
+        set sinks {}
+        foreach leaf $sub {
+          lappend sinks {*}[lindex $leaf 0]
         }
-        incr leaf_index
-        incr leaf_count
+        set sub_net [add_buffer $top_buffer ${name}_top_2_${group_index}_$sub_index $group_net [centroid $sinks]]
+        foreach leaf $sub {
+          set leaf_net [add_buffer $top_buffer ${name}_leaf_${group_index}_$leaf_index $sub_net \
+            [lrange $leaf 1 2]]
+          foreach member [lindex $leaf 0] {
+            [lindex $member 0] connect $leaf_net
+          }
+          incr leaf_index
+          incr leaf_count
+        }
+        incr sub_index
+        incr sub_count
       }
       incr group_index
     }
   }
-  puts [format "Branch %s: %d sinks, %d roots, %d groups, %d leaves" $name [llength $members] $root_index $group_index $leaf_count]
+  puts [format "Branch %s: %d sinks, %d roots, %d groups, %d sub-groups, %d leaves" $name [llength $members] \
+    $root_index $group_index $sub_count $leaf_count]
 }
 
 # scan_ck trunk
@@ -456,11 +504,16 @@ foreach {iterm net} $held {
   }
   $inst setLocation {*}[centroid $pins]
 
-  # A feed buffer midway between the root and the gate takes the group level's place.
+  # Two feed buffers, at a third and two thirds of the way from the root to the gate,
+  # take the places of the group and sub-group levels.
   set root_location [[$block findInst ${branch}_top_0_sram] getLocation]
-  set middle [list [expr {([lindex $root_location 0] + [lindex [centroid $pins] 0]) / 2}] \
-    [expr {([lindex $root_location 1] + [lindex [centroid $pins] 1]) / 2}]]
-  set feed [add_buffer $top_buffer [$inst getName]_feed [dict get $sram_roots $branch] $middle]
+  set feed [dict get $sram_roots $branch]
+  foreach step {0 1} {
+    set fraction [expr {($step + 1) / 3.0}]
+    set point [list [expr {int([lindex $root_location 0] + $fraction * ([lindex [centroid $pins] 0] - [lindex $root_location 0]))}] \
+      [expr {int([lindex $root_location 1] + $fraction * ([lindex [centroid $pins] 1] - [lindex $root_location 1]))}]]
+    set feed [add_buffer $top_buffer [$inst getName]_feed_$step $feed $point]
+  }
   $iterm connect $feed
   puts "Clock gate [$inst getName] on [$feed getName], [llength $pins] macro clock pins"
 }
@@ -504,19 +557,11 @@ foreach inst [$block getInsts] {
 insert_buffer -net ring_clk -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
   -buffer_name ring_clock_delay -net_name ring_clock_delayed
 
-# wide rule
-# The trunks and upper levels run up to 1.5 mm on met3 and met4, where a wire of twice
-# the width and spacing halves the resistance that sets their slew.
-create_ndr -name clock_wide -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-$scan_trunk setNonDefaultRule [$block findNonDefaultRule clock_wide]
-set wide_nets 1
-foreach net [$block getNets] {
-  if {[regexp {(_trunk[0-9]*|_top_[0-9]+_[0-9a-z]+_clock|_stand_in_clock|_feed_clock)$} [$net getName]]} {
-    $net setNonDefaultRule [$block findNonDefaultRule clock_wide]
-    incr wide_nets
-  }
-}
-puts "Clock nets on the wide rule: $wide_nets"
+# No wide rule
+# Run r06_closure routed the trunks and upper levels with twice the width and spacing on
+# met3 and met4. The detailed router left 150 pieces of those nets under the minimum
+# area of met3 and met4 without reporting them, and sign-off read some of the nets with
+# partial parasitics, so every clock net now takes the default rule.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -70,6 +70,51 @@ if {$mode eq "fast"} {
 }
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
 
+# hold endpoints left by repair
+# repair_timing -hold can stop with endpoints still short at tt and ff (RSZ-0064; run
+# r06_closure left 8 and 14 scan-data pins between branches). Each such endpoint whose
+# setup slack at ss leaves room gets a delay cell of its own at its pin.
+proc mend_hold {margin setup_room cell} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set mended 0
+  set skipped 0
+  # The path ends are read before any other query, which would free them.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![dict exists $ends $name]} {
+      dict set ends $name [get_property $path slack]
+    }
+  }
+  dict for {name hold} $ends {
+    set pin [get_pins $name]
+    # Asynchronous pins and the clock mux's own cells are left to repair_timing.
+    if {[regexp {/(RESET_B|SET_B)$} $name] || [string match u_clocks.* $name]} {
+      puts [format "Hold %s: %.3f ns, not a data pin of the tree's registers" $name $hold]
+      incr skipped
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_room} {
+      puts [format "Hold %s: %.3f ns, setup slack %s ns leaves no room" $name $hold $setup]
+      incr skipped
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set box [[$db_pin getInst] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name eco_hold_[incr ::hold_cells] -net_name eco_hold_net_$::hold_cells
+    puts [format "Hold %s: %.3f ns, setup slack %s ns, delay cell added" $name $hold $setup]
+    incr mended
+  }
+  puts "Hold endpoints mended with delay cells: $mended, left without room: $skipped"
+}
+set ::hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]]
+mend_hold 0.02 1.5 sky130_fd_sc_hd__dlygate4sd1_1
+report_worst_slack -min
+
 # legalization
 # Only new and resized cells may move, so the routed wires of every other cell stay valid.
 foreach inst [$block getInsts] {

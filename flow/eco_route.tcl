@@ -1,5 +1,9 @@
 # Routing of the ECO: the nets that the mode sessions changed, then antennas, fill and
 # extraction
+#
+# INPUT_DB is the last mode session's database, OUTPUT the name of the result in FLOW_DIR
+# (OUTPUT.odb, OUTPUT.def and OUTPUT_rc*.spef), and ANTENNA_ROUNDS the number of diode
+# rounds. The first of the two ECO rounds takes none, since the second routes again.
 
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
@@ -17,6 +21,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file mkdir $flow_dir/reports
 set block [ord::get_db_block]
+set output $::env(OUTPUT)
+set antenna_rounds $::env(ANTENNA_ROUNDS)
 
 # changed nets
 set handle [open $::env(INPUT_DB).nets]
@@ -31,57 +37,57 @@ foreach name $names {
   lappend nets $net
 }
 puts "ECO nets to route: [llength $nets]"
-if {[llength $nets] == 0} {
-  error "the ECO changed no net"
-}
 
 # global route
 # Incremental routing takes only the nets that change after it starts, and it skipped
 # nets that an earlier session had created (run r06_closure left 96 of them unrouted).
 # Each listed net is therefore made again in this session, under its own name and with
 # its own type and rule, and its pins move to it.
-global_route -start_incremental
-foreach net $nets {
-  set name [$net getName]
-  set copy [odb::dbNet_create $block ${name}_eco]
-  $copy setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $copy setNonDefaultRule [$net getNonDefaultRule]
+# A round that changed no net routes nothing.
+if {[llength $nets]} {
+  global_route -start_incremental
+  foreach net $nets {
+    set name [$net getName]
+    set copy [odb::dbNet_create $block ${name}_eco]
+    $copy setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $copy
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $copy
-  }
-  odb::dbNet_destroy $net
-  $copy rename $name
-}
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_4_congestion.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/${output}_congestion.rpt
 
-# detailed route
-detailed_route -output_drc $flow_dir/reports/6_4_route_drc.rpt -verbose 1
-write_db $flow_dir/6_4_detail.odb
+  # detailed route
+  detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
+  write_db $flow_dir/${output}_detail.odb
+}
 
 # antennas
 # Each round of diodes sends the router over the nets that they touch.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
-  detailed_route -output_drc $flow_dir/reports/6_4_route_drc.rpt -verbose 1
+  detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
 }
-check_antennas -report_file $flow_dir/reports/6_4_antennas.rpt
+check_antennas -report_file $flow_dir/reports/${output}_antennas.rpt
 
 # fill
 source flow/fill.tcl
 fill_and_check
-write_db $flow_dir/6_eco.odb
-write_def $flow_dir/6_eco.def
+write_db $flow_dir/$output.odb
+write_def $flow_dir/$output.def
 
 # extracted timing
 source flow/extract.tcl
-extract_corners $flow_dir/6_eco
+extract_corners $flow_dir/$output
 report_worst_slack -max
 report_tns
 report_worst_slack -min

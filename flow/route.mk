@@ -42,19 +42,27 @@ route: $(FLOW_DIR)/5_route.odb
 # ECO on the routed database: the last timing and electrical repair
 # Fast mode repairs wires, setup and hold, then shift and slow mode repair hold, each in a
 # session of its own on the extracted parasitics of the detailed route. The changed nets
-# are then routed again.
+# are then routed again. A second round repeats the three sessions on the parasitics of
+# the first round's route, since rerouted nets and the buffers that repair cannot insert
+# on extracted parasitics leave misses; only the second round repairs antennas.
+ECO_MODES = MODE=fast INPUT_DB=$(FLOW_DIR)/$(2).odb OUTPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_1_fast.log flow/eco.tcl && \
+	MODE=shift INPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_2_shift.log flow/eco.tcl && \
+	MODE=slow INPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_3_slow.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_3_slow.log flow/eco.tcl
+
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
 	rm -f $(FLOW_DIR)/6_*.odb.nets
-	MODE=fast INPUT_DB=$(FLOW_DIR)/5_route.odb OUTPUT_DB=$(FLOW_DIR)/6_1_fast.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_fast.log flow/eco.tcl
-	MODE=shift INPUT_DB=$(FLOW_DIR)/6_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/6_2_shift.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_shift.log flow/eco.tcl
-	MODE=slow INPUT_DB=$(FLOW_DIR)/6_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_slow.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_slow.log flow/eco.tcl
-	INPUT_DB=$(FLOW_DIR)/6_3_slow.odb $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_4_route.log flow/eco_route.tcl
+	$(call ECO_MODES,5_route,5_route,6_1)
+	INPUT_DB=$(FLOW_DIR)/6_1_3_slow.odb OUTPUT=6_1_round ANTENNA_ROUNDS=0 \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_4_route.log flow/eco_route.tcl
+	$(call ECO_MODES,6_1_round,6_1_round,6_2)
+	INPUT_DB=$(FLOW_DIR)/6_2_3_slow.odb OUTPUT=6_eco ANTENNA_ROUNDS=3 \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_4_route.log flow/eco_route.tcl
 
 eco: $(FLOW_DIR)/6_eco.odb
 
