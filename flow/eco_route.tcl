@@ -24,10 +24,52 @@ set block [ord::get_db_block]
 set output $::env(OUTPUT)
 set antenna_rounds $::env(ANTENNA_ROUNDS)
 
+# Detailed routing of the ECO. The router can stop with DRT-1231 on a pin of an untouched
+# net that a new or resized neighbour has left without an access point (run r07_closure,
+# after 51 hold buffers). The pin's net is then written to INPUT_DB.access and the
+# session fails; the make recipe runs it again, and the listed nets are routed anew
+# with the changed ones. A second detailed_route in the failed session did not converge
+# (18,227 violations after eleven iterations in run r07_closure).
+proc route_eco {report} {
+  global flow_dir block
+  set tee $flow_dir/reports/eco_route_tee.txt
+  utl::teeFileBegin $tee
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  set handle [open $tee]
+  set text [read $handle]
+  close $handle
+  if {$message eq "DRT-1231" && [regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set handle [open $::env(INPUT_DB).access a]
+      puts $handle [$net getName]
+      close $handle
+      close [open $::env(INPUT_DB).retry w]
+      error "pin $pin has no access point: net [$net getName] is listed for the next try"
+    }
+  }
+  error "detailed routing failed: $message"
+}
+
 # changed nets
 set handle [open $::env(INPUT_DB).nets]
 set names [split [string trim [read $handle]] "\n"]
 close $handle
+if {[file exists $::env(INPUT_DB).access]} {
+  set handle [open $::env(INPUT_DB).access]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  close $handle
+}
 set nets {}
 foreach name $names {
   set net [$block findNet $name]
@@ -67,7 +109,7 @@ if {[llength $nets]} {
   global_route -end_incremental -congestion_report_file $flow_dir/reports/${output}_congestion.rpt
 
   # detailed route
-  detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
+  route_eco $flow_dir/reports/${output}_drc.rpt
   write_db $flow_dir/${output}_detail.odb
 }
 
@@ -75,7 +117,7 @@ if {[llength $nets]} {
 # Each round of diodes sends the router over the nets that they touch.
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
-  detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1
+  route_eco $flow_dir/reports/${output}_drc.rpt
 }
 check_antennas -report_file $flow_dir/reports/${output}_antennas.rpt
 

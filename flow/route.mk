@@ -42,27 +42,26 @@ route: $(FLOW_DIR)/5_route.odb
 # ECO on the routed database: the last timing and electrical repair
 # Fast mode repairs wires, setup and hold, then shift and slow mode repair hold, each in a
 # session of its own on the extracted parasitics of the detailed route. The changed nets
-# are then routed again. A second round repeats the three sessions on the parasitics of
-# the first round's route, since rerouted nets and the buffers that repair cannot insert
-# on extracted parasitics leave misses; only the second round repairs antennas.
-ECO_MODES = MODE=fast INPUT_DB=$(FLOW_DIR)/$(2).odb OUTPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb SPEF=$(FLOW_DIR)/$(1) \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_1_fast.log flow/eco.tcl && \
-	MODE=shift INPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb SPEF=$(FLOW_DIR)/$(1) \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_2_shift.log flow/eco.tcl && \
-	MODE=slow INPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_3_slow.odb SPEF=$(FLOW_DIR)/$(1) \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_3_slow.log flow/eco.tcl
-
+# are then routed again. A routing session that finds a pin without an access point
+# lists the pin's net and fails, and is run again with that net routed anew, up to six
+# times.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
-	rm -f $(FLOW_DIR)/6_*.odb.nets
-	$(call ECO_MODES,5_route,5_route,6_1)
-	INPUT_DB=$(FLOW_DIR)/6_1_3_slow.odb OUTPUT=6_1_round ANTENNA_ROUNDS=0 \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_4_route.log flow/eco_route.tcl
-	$(call ECO_MODES,6_1_round,6_1_round,6_2)
-	INPUT_DB=$(FLOW_DIR)/6_2_3_slow.odb OUTPUT=6_eco ANTENNA_ROUNDS=3 \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_4_route.log flow/eco_route.tcl
+	rm -f $(FLOW_DIR)/6_*.odb.nets $(FLOW_DIR)/6_*.odb.access $(FLOW_DIR)/6_*.odb.retry
+	MODE=fast INPUT_DB=$(FLOW_DIR)/5_route.odb OUTPUT_DB=$(FLOW_DIR)/6_1_fast.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_fast.log flow/eco.tcl
+	MODE=shift INPUT_DB=$(FLOW_DIR)/6_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/6_2_shift.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_shift.log flow/eco.tcl
+	MODE=slow INPUT_DB=$(FLOW_DIR)/6_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_slow.odb SPEF=$(FLOW_DIR)/5_route \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_slow.log flow/eco.tcl
+	for try in 1 2 3 4 5 6; do \
+	  rm -f $(FLOW_DIR)/6_3_slow.odb.retry; \
+	  INPUT_DB=$(FLOW_DIR)/6_3_slow.odb OUTPUT=6_eco ANTENNA_ROUNDS=3 \
+	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_4_route_$$try.log flow/eco_route.tcl && exit 0; \
+	  test -f $(FLOW_DIR)/6_3_slow.odb.retry || exit 1; \
+	done; exit 1
 
 eco: $(FLOW_DIR)/6_eco.odb
 
