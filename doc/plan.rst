@@ -418,26 +418,30 @@ The core tree must reach every sink through the mux and a root gate in 3.5 ns wi
      - 0.4
      - 0.42
      - 0.4
-   * - Root buffer, one for each half of the branch
+   * - Root buffer, four for each branch (two in run r05)
      - 0.5
      - 0.47
      - 0.5
-   * - Group buffer, one for each quarter of a half
-     - 0.6
-     - 0.63
+   * - Group buffer, up to four for each root
      - 0.5
+     - 0.63
+     - 0.4
+   * - Sub-group buffer, at most four leaves (from run r07)
+     - 0.4
+     - none
+     - 0.4
    * - Leaf buffer, at most 20 registers within 180 um
      - 0.4
      - 0.45
      - 0.4
    * - Insertion delay
-     - 3.1, with 0.4 for the routed wires
+     - 3.4, with 0.1 for the routed wires
      - 3.10
-     - 2.7
+     - 3.0
 
-The mux and the root gates are placed at the centroid of the core sinks, with the gates between each enable flop and its NAND beside that NAND. The flow places the tree's upper levels itself: below each root gate two clkbuf_16 root buffers take one half of the branch's registers each, split at the median across the longer side of their spread. Each root buffer drives four group buffers at the centroids of the quarters of its half, and each group buffer drives leaf buffers at the centroids of groups of at most 20 registers that span at most 180 um (half perimeter), again split at medians. Every register thus sits below exactly four cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are built the same way, with a clkbuf_4 standing in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate, through a feed buffer midway, and stand midway between the clock pins of their macros. The trunks, root and group nets and the SRAM feeds are routed with twice the width and spacing on met3 and met4, which halves the resistance that sets their slew. In run r06_closure the detailed router left 150 wire pieces on those nets under the minimum area of met3 and met4 without reporting them, which sign-off's DRC finds, so the rule needs minimum-area patches or has to go. scan_ck has a clkbuf_16 at its pin and one beside each mux's scan NAND, and a delay buffer at the ring_ck root brings the short ring tree closer to the other trees' mean in shift mode, where scan_ck reaches them all. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC.
+The mux and the root gates are placed at the centroid of the core sinks, with the gates between each enable flop and its NAND beside that NAND. The flow places the tree's upper levels itself: below each root gate four clkbuf_16 root buffers take one quarter of the branch's registers each, split twice at the median across the longer side of their spread. Each root buffer drives up to four group buffers at the centroids of the quarters of its part, each group buffer drives sub-group buffers that each take at most four leaves, and each sub-group buffer drives leaf buffers at the centroids of groups of at most 20 registers that span at most 180 um (half perimeter), again split at medians. Every register thus sits below exactly five cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are built the same way, with a clkbuf_4 standing in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate, through two feed buffers at a third and two thirds of the way, and stand midway between the clock pins of their macros. All clock nets take the default routing rule: in run r06_closure the trunks and upper levels were routed with twice the width and spacing on met3 and met4, and the detailed router left 150 wire pieces on them under the minimum area of met3 and met4 without reporting them, which sign-off's DRC found. scan_ck has a clkbuf_16 at its pin and one beside each mux's scan NAND, and a delay buffer at the ring_ck root brings the short ring tree closer to the other trees' mean in shift mode, where scan_ck reaches them all. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC.
 
-In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Meeting it needs one more level between the group and leaf buffers, or mux and root gates closer to the branches they drive, which is a floorplan change.
+In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Run r07_closure adds the sub-group level and four root buffers. Four trees were built on r07's placement and read at the tree stage (placement estimates, ss, fast mode) over the 5,452 core sinks: r06's tree gave 2.421 ns earliest, 3.087 to 3.843 ns between the 5th and 95th percentile and 4.222 ns latest; a sub-group level of at most six leaves under two roots 4.085 ns latest on the prefetch branch; four roots with sub-groups of at most four leaves 2.721, 3.099 to 3.694 and 4.211 ns (kept); the same with two groups a root 2.696, 3.101 to 3.843 and 4.165 ns. The latest sinks are tag registers of the prefetch branch far from the gate, whose root net carries 0.48 pF (0.61 ns) and group net 0.25 pF (0.68 ns): the distance from the centroid to the branch's far sinks, not the fanout, now sets the insertion, so the remaining step is the floorplan (mux and root gates nearer their branches, or the tag arrays nearer the centroid).
 
 Write bandwidth
 ~~~~~~~~~~~~~~~
@@ -540,7 +544,7 @@ Global routing already counts the grid's straps and vias and the macros as block
 
 Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
 
-The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 1.5 ns gets a dlygate4sd1_1 of its own at its pin; asynchronous pins and the clock mux's cells are left out. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

@@ -76,7 +76,16 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - 150 markers (minimum area on the double-width clock nets), 177 LVS opens
      - 571,733 (sign-off cell area, diodes included)
+   * - r07_closure
+     - 4f32d0e (frozen)
+     - GDS; sign-off run only in part (see the record). Tree with a sub-group level and four roots, no wide rule, ECO hold cells, ECO routing retries on DRT-1231
+     - -2.81 (flow's extracted view, scan_en free, all corners) / not read
+     - -237.4 / not read
+     - +0.03 (flow's view, all corners)
+     - 0 (global); 0 router violations after the ECO
+     - not run
+     - not read
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
