@@ -78,10 +78,10 @@ standard cells without taps, fill or macros.
      - 571,733 (sign-off cell area, diodes included)
    * - r07_closure
      - 4f32d0e (frozen)
-     - GDS; sign-off run only in part (see the record). Tree with a sub-group level and four roots, no wide rule, ECO hold cells, ECO routing retries on DRT-1231
-     - -2.81 (flow's extracted view, scan_en free, all corners) / not read
-     - -237.4 / not read
-     - +0.03 (flow's view, all corners)
+     - GDS; sign-off slack, clocks, electrical, antenna and routing only (routing pass). Tree with a sub-group level and four roots, no wide rule, ECO hold cells, ECO routing retries on DRT-1231
+     - -2.806 (outputs -0.358) / not read
+     - -208.1 / not read
+     - met in every mode and corner
      - 0 (global); 0 router violations after the ECO
      - not run
      - not read

@@ -145,15 +145,51 @@ The routed layout (``make gds-picture``).
 Sign-off
 --------
 
-Not run to the end on this layout within the session. A partial run
-(``signoff run --only slack,clocks,electrical,antenna,routing``) was started on the final
-database; its figures, where it finished, are below.
+Not run whole on this layout. ``signoff run signoff/pollucite_hbb.toml --only
+slack,clocks,electrical,antenna,routing`` on the final database (build/signoff/r07q,
+with r06's pending rows): routing passed; slack and clocks failed; antenna and
+electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r06_closure
+     - r07_closure (partial run)
+   * - Routing (sign-off)
+     - 177 opens, 150 Min_Area markers
+     - pass, 6 of 6 items
+   * - Setup WNS fast, ss
+     - -0.883 ns, 146 endpoints, TNS -58.2
+     - -2.806 ns, 282 of 20,724 endpoints, TNS -208.1 (u_pb.u_stream.stream_active to u_pb.u_tags.miss_select[6])
+   * - DFI and HyperBus outputs at ss
+     - -1.286 ns, 3 of 132
+     - -0.358 ns, 4 of 132 (dfi_frequency[0] from u_dram_ctl.frequency_slow)
+   * - Hold, every mode and corner
+     - -0.073 (ff) and -0.057 (tt) on scan-data pins
+     - met (the pending row is unused)
+   * - Port skew at ss, fast mode
+     - core 0.570, hb_ck 0.514 ns
+     - met (the pending row is unused)
+   * - Clock-pin slew at tt
+     - 421 ps on 18 pins
+     - 351 ps on 18 of 7,468 pins (u_ring.shift_q[0], the ring_ck tree)
+   * - Slew and capacitance at ss
+     - 704 and 11 pins
+     - 994 pins (place14828/A 4.854 ns worst) and 58 pins (_46042_/Y 429.6 fF)
+   * - Antenna nets
+     - 6
+     - 4 (SRAM addr0[5], addr0[6] on met3, din0[21] on met4, and one more)
+
+The ECO routed every net this time, and the slews and setup misses that r06's unrouted
+nets hid are now counted: the ECO needs the second round, or buffering of long nets on
+extracted parasitics, before the setup and slew figures can close.
 
 What failed or went unchecked
 -----------------------------
 
-* No whole sign-off run, no DRC and no LVS on this layout; the own checks of
-  ``make signoff`` were not run on it.
+* No whole sign-off run: DRC, LVS, parasitics, IR, power and the function checks were not
+  run on this layout, and the own checks of ``make signoff`` were not run on it.
 * The tree's insertion on the routed layout was not measured (``make clock-tree``).
 * The second ECO round was dropped for run time; the slews that repair_design cannot
   buffer on extracted parasitics (RSZ-0075) stay.
