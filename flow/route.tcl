@@ -32,10 +32,31 @@ report_tns
 report_worst_slack -min
 puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
-# Repair is left to the ECO stage on the extracted route. In incremental mode every
-# repeater that repair inserts has its nets routed again by the maze router at once, and
-# in this channel that took over ten minutes without finishing the first pass of
-# repair_design.
+# repair on the global route
+# Wires, setup and fast-mode hold are repaired on the global route's parasitics, outside
+# incremental mode, and the moved cells' nets are routed again afterwards. Run r07_closure
+# left this to the ECO and reached detailed routing with 979 slew misses and fast setup
+# at -1.32 ns, which the route made -2.26 ns; on the same global route this repair took
+# about two minutes and left 24 slew misses and -0.39 ns (r08_closure). In run
+# r05_closure, in a congested channel, repair_design in incremental mode re-routed each
+# repeater's nets by maze routing and did not finish its first pass.
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+repair_design
+legalize_and_reroute
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+legalize_and_reroute
+estimate_parasitics -global_routing
+puts "After repair on the global route:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+puts "Slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
 # antennas
 # One pass on the global route, layer jumps first and diodes where a jump cannot serve,
