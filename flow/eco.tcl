@@ -62,9 +62,113 @@ foreach net [$block getNets] {
   }
 }
 
+# clock sinks far from their buffer
+# A register clock pin far from the buffer that drives it hangs on a long wire, whose
+# capacitance slows the edge at every sink of that buffer: in run r07_closure the ring's
+# last register, placed at its port 1,053 um from its leaf buffer, gave the buffer's ten
+# sinks 351 ps at tt against 150 ps, and the core mux's enable and reset flops, 1,213 to
+# 1,356 um down the dfi_fast and dfi_slow trunks from the port buffers, eight more. Each
+# group of far sinks (within SPREAD um of each other) gets a clock buffer at its centre,
+# and the net's near sinks one of their own, so that the long wire drives only buffer
+# inputs. The SRAM clock pins behind the prefetch bank gates (379 to 794 um, 1.4 ns at
+# ss) are register clock pins too and are served the same way.
+proc mend_clock_reach {reach spread cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set inserted 0
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set near {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[get_property [get_pins $name] is_register_clock] != 1} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+      if {$distance > $reach} {
+        lappend far [list $name $x $y $distance]
+      } else {
+        lappend near [list $name $x $y $distance]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    # far sinks within SPREAD um of a cluster's first sink share its buffer
+    set clusters {}
+    foreach sink $far {
+      lassign $sink name x y
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex [lindex $clusters $i] 0] first fx fy
+        if {(abs($x - $fx) + abs($y - $fy)) / $dbu <= $spread} {
+          lset clusters $i [concat [lindex $clusters $i] [list $sink]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $sink]
+      }
+    }
+    if {[llength $near]} {
+      lappend clusters $near
+    }
+    foreach cluster $clusters {
+      lappend plans [list [$net getName] $cluster]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan net_name cluster
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach sink $cluster {
+      lassign $sink name x y distance
+      lappend pins [get_pins $name]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      puts [format "Clock reach %s: %s at %.0f um from its driver" $net_name $name $distance]
+    }
+    set n [llength $cluster]
+    set buffer_name eco_clock_reach_[incr ::clock_reach_cells]
+    set new_net eco_clock_reach_net_$::clock_reach_cells
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+      -buffer_name $buffer_name -net_name $new_net
+    incr inserted
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_clock_reach_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "Clock buffers added for sinks beyond $reach um of their driver: $inserted"
+}
+
 # repair
 remove_fillers
 if {$mode eq "fast"} {
+  set ::clock_reach_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_clock_reach_*]]
+  mend_clock_reach 350 100 sky130_fd_sc_hd__clkbuf_8
   repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 }
@@ -73,7 +177,10 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
 # hold endpoints left by repair
 # repair_timing -hold can stop with endpoints still short at tt and ff (RSZ-0064; run
 # r06_closure left 8 and 14 scan-data pins between branches). Each such endpoint whose
-# setup slack at ss leaves room gets a delay cell of its own at its pin.
+# setup slack at ss leaves room gets a delay cell of its own at its pin. The cell
+# (dlygate4sd1_1) takes 0.32 to 0.36 ns at ss under light load, so 0.8 ns of setup slack
+# leaves more than 0.4 ns (run r07_closure skipped 12 write-data endpoints at 1.07 to
+# 1.20 ns under a bound of 1.5 ns).
 proc mend_hold {margin setup_room cell} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set mended 0
@@ -110,9 +217,17 @@ proc mend_hold {margin setup_room cell} {
     incr mended
   }
   puts "Hold endpoints mended with delay cells: $mended, left without room: $skipped"
+  return $mended
 }
 set ::hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]]
-mend_hold 0.02 1.5 sky130_fd_sc_hd__dlygate4sd1_1
+# One cell gives about 0.1 ns at ff, so an endpoint short by more gets another in the next
+# pass, while its setup slack still leaves room (the r07 layout had fill_wdata endpoints
+# short by up to 0.22 ns after repair_timing -hold).
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {[mend_hold 0.02 0.8 sky130_fd_sc_hd__dlygate4sd1_1] == 0} {
+    break
+  }
+}
 report_worst_slack -min
 
 # legalization

@@ -42,26 +42,35 @@ route: $(FLOW_DIR)/5_route.odb
 # ECO on the routed database: the last timing and electrical repair
 # Fast mode repairs wires, setup and hold, then shift and slow mode repair hold, each in a
 # session of its own on the extracted parasitics of the detailed route. The changed nets
-# are then routed again. A routing session that finds a pin without an access point
-# lists the pin's net and fails, and is run again with that net routed anew, up to six
-# times.
+# are then routed again. A second round repeats the three sessions on the parasitics of
+# the first round's route, since the nets that a session changes have no parasitics in
+# its files and count as wires of no length (run r07_closure: fast setup -2.26 ns before
+# the ECO, -2.81 ns after its route); only the second round repairs antennas.
+# A routing session that finds a pin without an access point lists the pin's net and
+# fails, and is run again with that net routed anew, up to six times.
+ECO_MODES = MODE=fast INPUT_DB=$(FLOW_DIR)/$(2).odb OUTPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_1_fast.log flow/eco.tcl && \
+	MODE=shift INPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_2_shift.log flow/eco.tcl && \
+	MODE=slow INPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_3_slow.odb SPEF=$(FLOW_DIR)/$(1) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_3_slow.log flow/eco.tcl
+ECO_ROUTE = routed=0; \
+	for try in 1 2 3 4 5 6; do \
+	  rm -f $(FLOW_DIR)/$(1).odb.retry; \
+	  if INPUT_DB=$(FLOW_DIR)/$(1).odb OUTPUT=$(2) ANTENNA_ROUNDS=$(3) \
+	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(4)_$$try.log flow/eco_route.tcl; then routed=1; break; fi; \
+	  test -f $(FLOW_DIR)/$(1).odb.retry || break; \
+	done; test $$routed = 1
+
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
 	rm -f $(FLOW_DIR)/6_*.odb.nets $(FLOW_DIR)/6_*.odb.access $(FLOW_DIR)/6_*.odb.retry
-	MODE=fast INPUT_DB=$(FLOW_DIR)/5_route.odb OUTPUT_DB=$(FLOW_DIR)/6_1_fast.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_1_fast.log flow/eco.tcl
-	MODE=shift INPUT_DB=$(FLOW_DIR)/6_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/6_2_shift.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_2_shift.log flow/eco.tcl
-	MODE=slow INPUT_DB=$(FLOW_DIR)/6_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_slow.odb SPEF=$(FLOW_DIR)/5_route \
-	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_slow.log flow/eco.tcl
-	for try in 1 2 3 4 5 6; do \
-	  rm -f $(FLOW_DIR)/6_3_slow.odb.retry; \
-	  INPUT_DB=$(FLOW_DIR)/6_3_slow.odb OUTPUT=6_eco ANTENNA_ROUNDS=3 \
-	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_4_route_$$try.log flow/eco_route.tcl && exit 0; \
-	  test -f $(FLOW_DIR)/6_3_slow.odb.retry || exit 1; \
-	done; exit 1
+	$(call ECO_MODES,5_route,5_route,6_1)
+	$(call ECO_ROUTE,6_1_3_slow,6_1_round,0,6_1_4_route)
+	$(call ECO_MODES,6_1_round,6_1_round,6_2)
+	$(call ECO_ROUTE,6_2_3_slow,6_eco,3,6_2_4_route)
 
 eco: $(FLOW_DIR)/6_eco.odb
 
