@@ -7,12 +7,13 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r06_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
-Neither layout is signed off (see the README and runs/r06_closure.rst): in r06_closure
-177 nets that the ECO made are unrouted, and setup at ss, hold at tt and ff, antennas
-and the core tree are open, so the views serve early integration only. The ring_ck tree
-carries a delay buffer at its root since r06_closure, so its insertion is about 1.4 ns
-later at ss than in r05_closure.
+r08_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
+Neither layout is signed off (see the README and runs/r08_closure.rst): in r08_closure
+fast-mode setup at ss, two DFI outputs, slew and capacitance, 13 antenna nets and the
+core tree are open, so the views serve early integration only. The ring_ck tree carries
+a delay buffer at its root since r06_closure, and since r08_closure its leaves split
+where a register lies far from its buffer, so its insertion is about 2.1 ns later at ss
+than in r05_closure.
 
 Views
 -----
@@ -167,7 +168,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r06_closure figures. They run from the rising edge at
+The insertion delays below are run r08_closure figures. They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -185,45 +186,49 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.159 to 3.604
-     - 1.194 to 1.973
-     - 0.781 to 1.271
+     - 2.666 to 4.562
+     - 1.479 to 2.449
+     - 0.964 to 1.557
    * - slow
      - core
      - dfi_slow
-     - 2.179 to 3.624
-     - 1.200 to 1.977
-     - 0.792 to 1.281
+     - 2.817 to 4.720
+     - 1.565 to 2.540
+     - 1.017 to 1.613
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 1.515 to 2.390
-     - 0.836 to 1.306
-     - 0.562 to 0.866
+     - 1.967 to 2.607
+     - 1.093 to 1.430
+     - 0.732 to 0.945
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 2.785 to 3.118
-     - 1.500 to 1.721
-     - 0.978 to 1.128
+     - 3.086 to 3.790
+     - 1.665 to 2.074
+     - 1.079 to 1.340
    * - shift
      - scan_ck
      - scan_ck
-     - 2.177 to 3.809
-     - 1.200 to 2.095
-     - 0.802 to 1.377
+     - 2.900 to 5.434
+     - 1.607 to 2.961
+     - 1.057 to 1.889
    * - all
      - dfi_fast, mux flops
      - dfi_fast
-     - 0.677 to 0.678
-     - 0.410 to 0.410
-     - 0.278 to 0.278
+     - 1.026
+     - 0.567
+     - 0.362
    * - all
      - dfi_slow, mux flops
      - dfi_slow
-     - 0.700 to 0.701
-     - 0.412 to 0.412
-     - 0.282 to 0.283
+     - 1.110
+     - 0.611
+     - 0.391
+
+The latest core sinks are the prefetch SRAM clock pins (u_pb.u_data.u_p3), which since
+r08_closure hang on a clock buffer of their own, 794 um from their bank gate; the mux
+flops likewise sit behind a clock buffer at the far end of each PHY-clock trunk.
 
 Port budgets
 ------------

@@ -544,7 +544,7 @@ Global routing already counts the grid's straps and vias and the macros as block
 
 Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
 
-The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 1.5 ns gets a dlygate4sd1_1 of its own at its pin; asynchronous pins and the clock mux's cells are left out. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. Repair on global-route parasitics is not used: in incremental mode the global router reroutes the nets of every repeater at once, and in run r05_closure the first pass of repair_design had not ended after ten minutes.
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

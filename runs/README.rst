@@ -86,6 +86,16 @@ standard cells without taps, fill or macros.
      - not run
      - not read
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`. From r04 on,
+   * - r08_closure
+     - 4f32d0e (frozen)
+     - GDS, whole sign-off run (SIGNOFF FAIL: 25 passed, antenna, slack and electrical open, clocks failed only on its unused pending row). Repair on the global route, a second ECO round, clock buffers for far register clock pins
+     - -0.797 (outputs -1.614) / met at ss
+     - -21.9 / 0
+     - met in every mode and corner
+     - 0 (global); 0 router violations after the ECO
+     - 0 markers, LVS clean
+     - 534,805 (the cell area of ``make utilization``, 44,557 instances)
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
