@@ -1317,6 +1317,131 @@ module pollucite_hbb_tb;
     settle_status(1, 0);
     for (int i = 0; i < 4; i++)
       read_memory(line_address(rate_lines[i], 0), 64);
+
+    // While the DRAM is parked for a change to fast, the host fills all 32 buffer lines and one more write
+    // then waits in the entry register for a free line. The change back to slow is asked for meanwhile, so
+    // its drain starts as the DRAM returns, with that write still waiting. Every byte written before the
+    // request must be in the DRAM at self-refresh entry, the waiting write included. That write is one
+    // line beyond the allowance, but no FIFO fills, so it may not be dropped.
+    changes = u_phy.changes_done;
+    u_phy.relock_cycles = 1200;
+    expect_status(4'b0000, 4'b0000);
+    u_ring.write_config(CONFIG_DEFAULT);
+    wait_parked(changes);
+    for (int i = 0; i < 33; i++)
+      write_memory(line_address(line_at(64 + i / 8, i % 8, 7), 9), 1);
+    self_refreshes = u_phy.self_refreshes;
+    u_ring.write_config(CONFIG_SLOW);
+    if (u_phy.changes_done != changes)
+      fail("bench: the PHY relocked before the 33 writes and the change back to slow were in");
+    deadline = $realtime + 60000.0;
+    while (u_phy.self_refreshes == self_refreshes && $realtime < deadline)
+      u_host.cycles(1);
+    if (u_phy.self_refreshes == self_refreshes) begin
+      fail("rate: no self-refresh for the change back to slow");
+    end else begin
+      int left;
+      left = 0;
+      for (int i = 0; i < 33; i++) begin
+        int unsigned address;
+        logic [7:0] data;
+        logic [7:0] other;
+        logic [1:0] kind;
+        address = {line_address(line_at(64 + i / 8, i % 8, 7), 9), 1'b0};
+        for (int b = 0; b < 2; b++) begin
+          peek(address + b, data, other, kind);
+          if (u_phy.dram_byte(address + b) != data) begin
+            left++;
+            if (left == 1)
+              fail($sformatf("rate: self-refresh entered with byte %07h of write %0d of 33 not in the DRAM",
+                             address + b, i + 1));
+          end
+        end
+      end
+      if (left > 1)
+        fail($sformatf("rate: %0d bytes written before the request were not in the DRAM at self-refresh", left));
+    end
+    wait_rate(1, 0, 60000.0);
+    u_phy.relock_cycles = 40;
+    settle_status(1, 0);
+
+    // One linear write of 16 lines runs from before the request to fast until long after self-refresh is
+    // due. The drain covers the few lines dirty at the request, so it must not wait for the end of the write.
+    self_refreshes = u_phy.self_refreshes;
+    park_ns = -1.0;
+    expect_status(4'b0000, 4'b0000);
+    fork
+      begin
+        u_host.cycles(50);
+        u_ring.write_config(CONFIG_DEFAULT);
+        request_ns = $realtime;
+      end
+      write_memory(line_address(line_at(69, 0, 0), 0), 1024, 1'b1);
+      begin
+        wait (u_phy.self_refreshes != self_refreshes);
+        park_ns = $realtime;
+      end
+    join
+    if (park_ns < 0.0 || park_ns - request_ns > 5000.0)
+      fail($sformatf("rate: self-refresh %0.0f ns after the request to fast, during one long write",
+                     park_ns - request_ns));
+    wait_rate(0, 0, 60000.0);
+    set_hb_period(fast_period);
+    settle_status(0, 0);
+
+    // A wrapped write that starts after the request keeps one line dirty, and the drain must not wait for
+    // it. Two lines are written while the DRAM is parked for a change to slow, and the change back is asked
+    // for meanwhile, so the drain has both lines to cover when the DRAM returns. The wrapped write starts at
+    // the first DRAM access after that. Each round takes three new lines, so over 32 rounds the wrapped
+    // line lands in every buffer line. The wrapped write repeats one line of data, so that any drain of it
+    // carries a value that the host wrote lately.
+    set_hb_period(20.0);
+    for (int round = 0; round < 32; round++) begin
+      int line;
+      realtime end_ns;
+      logic [15:0] pattern [64];
+      logic [15:0] data [$];
+      logic [1:0] mask [$];
+      line = line_at(72 + round, 0, 0);
+      foreach (pattern[i])
+        pattern[i] = 16'($urandom);
+      for (int i = 0; i < 768; i++) begin
+        data.push_back(pattern[i % 64]);
+        mask.push_back(2'b00);
+      end
+      changes = u_phy.changes_done;
+      expect_status(4'b0000, 4'b0000);
+      u_ring.write_config(CONFIG_SLOW);
+      wait_parked(changes);
+      write_line(line);
+      write_line(line + 1);
+      u_ring.write_config(CONFIG_DEFAULT);
+      access_ns = u_phy.last_access_ns;
+      deadline = $realtime + 60000.0;
+      while ((u_phy.in_self_refresh || u_phy.last_access_ns == access_ns) && $realtime < deadline)
+        u_host.cycles(1);
+      self_refreshes = u_phy.self_refreshes;
+      park_ns = -1.0;
+      end_ns = 0.0;
+      fork
+        begin
+          u_host.write(1'b0, line_address(line + 2, 0), data, mask, gap_edges());
+          end_ns = $realtime;
+        end
+        begin
+          while (u_phy.self_refreshes == self_refreshes && $realtime < deadline)
+            #10;
+          if (u_phy.self_refreshes != self_refreshes)
+            park_ns = $realtime;
+        end
+      join
+      if (park_ns < 0.0 || park_ns > end_ns)
+        fail($sformatf("rate: self-refresh in round %0d waited for a wrapped write that began after the request",
+                       round));
+      wait_rate(0, 0, 60000.0);
+    end
+    set_hb_period(fast_period);
+    settle_status(0, 0);
   endtask
 
   // R4: power-up in the slow rate from the ring, then dfi_rst_n alone with the configuration kept
@@ -1647,7 +1772,7 @@ module pollucite_hbb_tb;
     void'($urandom(seed));
     limit = 5.0e5;
     if (!$value$plusargs("watchdog_us=%f", limit))
-      limit = 5.0e5;
+      limit = test_name == "rate" ? 2.0e6 : 5.0e5;
     else
       limit = limit * 1000.0;
     fork
