@@ -227,7 +227,7 @@ foreach gate $gates {
 # same number of cells between the mux and its registers. The tree builder makes only the
 # ring_ck tree.
 set top_buffer sky130_fd_sc_hd__clkbuf_16
-set gate_stand_in sky130_fd_sc_hd__clkbuf_4
+set gate_stand_in sky130_fd_sc_hd__sdlclkp_4
 set leaf_sinks 20
 set leaf_span [expr {int(180.0 * $dbu)}]
 set sub_leaves 4
@@ -271,6 +271,32 @@ proc add_buffer {master name input point} {
   [$inst findITerm X] connect $output
   $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
+  return $output
+}
+
+# The stand-in for a root gate on an always-on branch is the gate's own cell with its
+# enable tied high and its test enable tied low, so that the branch's registers sit
+# below the same cells, with the same delays, as a gated branch's. With a clkbuf_4 in its
+# place (run r08_closure) the always-on registers were the earliest of each tree: core
+# 2.70 ns against 3.05 ns for the fifth percentile of its sinks, hb_ck 2.08 ns against
+# 2.61 ns for the latest, a skew of 0.53 ns against 0.5 ns.
+proc add_stand_in {master name input point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm CLK] connect $input
+  [$inst findITerm GCLK] connect $output
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] ${name}_tie]
+  foreach {tie_pin gate_pin} {HI GATE LO SCE} {
+    set net [odb::dbNet_create $block ${name}_[string tolower $gate_pin]]
+    [$tie findITerm $tie_pin] connect $net
+    [$inst findITerm $gate_pin] connect $net
+  }
+  foreach cell [list $inst $tie] {
+    $cell setLocation {*}$point
+    $cell setPlacementStatus PLACED
+  }
   return $output
 }
 
@@ -331,7 +357,7 @@ proc build_top_levels {net name root_point stand_in} {
   }
   set input $net
   if {$stand_in ne ""} {
-    set input [add_buffer $stand_in ${name}_root_stand_in $net $root_point]
+    set input [add_stand_in $stand_in ${name}_root_stand_in $net $root_point]
   }
 
   # roots
@@ -504,12 +530,32 @@ foreach {iterm net} $held {
   }
   $inst setLocation {*}[centroid $pins]
 
-  # Two feed buffers, at a third and two thirds of the way from the root to the gate,
-  # take the places of the group and sub-group levels.
+  # A gate that clocks two macros stands midway between their pins, 370 to 420 um from
+  # each, and its own wire to them held 0.32 pF: run r08_closure read 1.41 ns of slew at
+  # its output and 1.28 ns through it at ss, which put the prefetch SRAM clock pins
+  # last in the core tree (4.56 ns). Such a gate drives one clkbuf_16 beside it for each
+  # macro pin, and has one feed buffer in place of two, so that its macros sit below as
+  # many cells as a gate that clocks one macro at its pin.
+  set spread [expr {[llength $pins] > 1}]
+  if {$spread} {
+    set index 0
+    foreach pin $pins {
+      set macro_pin [lindex $pin 0]
+      set gclk [$macro_pin getNet]
+      $macro_pin disconnect
+      $macro_pin connect [add_buffer $top_buffer [$inst getName]_pin_$index $gclk [centroid $pins]]
+      incr index
+    }
+  }
+
+  # Feed buffers, at a third and two thirds of the way from the root to the gate (at
+  # half the way for a gate that clocks two macros), take the places of the group and
+  # sub-group levels.
   set root_location [[$block findInst ${branch}_top_0_sram] getLocation]
   set feed [dict get $sram_roots $branch]
-  foreach step {0 1} {
-    set fraction [expr {($step + 1) / 3.0}]
+  set feeds [expr {$spread ? 1 : 2}]
+  for {set step 0} {$step < $feeds} {incr step} {
+    set fraction [expr {($step + 1) / double($feeds + 1)}]
     set point [list [expr {int([lindex $root_location 0] + $fraction * ([lindex [centroid $pins] 0] - [lindex $root_location 0]))}] \
       [expr {int([lindex $root_location 1] + $fraction * ([lindex [centroid $pins] 1] - [lindex $root_location 1]))}]]
     set feed [add_buffer $top_buffer [$inst getName]_feed_$step $feed $point]

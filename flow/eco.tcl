@@ -70,8 +70,9 @@ foreach net [$block getNets] {
 # 1,356 um down the dfi_fast and dfi_slow trunks from the port buffers, eight more. Each
 # group of far sinks (within SPREAD um of each other) gets a clock buffer at its centre,
 # and the net's near sinks one of their own, so that the long wire drives only buffer
-# inputs. The SRAM clock pins behind the prefetch bank gates (379 to 794 um, 1.4 ns at
-# ss) are register clock pins too and are served the same way.
+# inputs. The SRAM clock pins, which r08_closure served the same way (the prefetch bank
+# gates' pins at 379 to 794 um, 1.4 ns at ss), now have a clock buffer each at the tree
+# stage, and are left out.
 proc mend_clock_reach {reach spread cell} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -99,6 +100,10 @@ proc mend_clock_reach {reach spread cell} {
       }
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if {[get_property [get_pins $name] is_register_clock] != 1} {
+        continue
+      }
+      # Macro clock pins are driven by a clock buffer or gate of their own (flow/cts.tcl).
+      if {[[$iterm getInst] isBlock]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
@@ -164,12 +169,126 @@ proc mend_clock_reach {reach spread cell} {
   puts "Clock buffers added for sinks beyond $reach um of their driver: $inserted"
 }
 
+# loads split from drivers that repair_design could not buffer
+# On extracted parasitics repair_design cannot rebuild a net's buffering (RSZ-0075, 18
+# drivers in the second round of run r08_closure, such as u_dfi.wrdata_q[1] with 565 fF).
+# Each driver whose net still breaks the slew or capacitance limit has its loads split
+# at medians into groups that span at most SPAN um (half perimeter); a group whose
+# centre lies more than REACH um from the driver gets a buffer of its own halfway
+# between them, so that the driver and the buffer each take about half of the wire.
+proc split_far_loads {span reach cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set inserted 0
+  dict for {name net} $nets {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getInst] isBlock] || [llength $loads] == 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set dx [$box xCenter]
+    set dy [$box yCenter]
+    set groups [list $loads]
+    set done 0
+    while {!$done} {
+      set done 1
+      set next {}
+      foreach group $groups {
+        set xs [lmap member $group {lindex $member 1}]
+        set ys [lmap member $group {lindex $member 2}]
+        set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {[llength $group] > 1 && $extent > $span} {
+          lappend next {*}[halves $group]
+          set done 0
+        } else {
+          lappend next $group
+        }
+      }
+      set groups $next
+    }
+    foreach group $groups {
+      lassign [centroid $group] cx cy
+      set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+      if {$distance <= $reach} {
+        continue
+      }
+      set pins {}
+      foreach member $group {
+        set iterm [lindex $member 0]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set index [incr ::split_cells]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
+        -buffer_name eco_split_$index -net_name eco_split_net_$index
+      puts [format "Split %s: %d loads %.0f um from the driver, buffer eco_split_%d halfway" $name \
+        [llength $pins] $distance $index]
+      incr inserted
+    }
+  }
+  puts "Buffers added for far loads of [dict size $nets] nets over the limits: $inserted"
+}
+
+proc halves {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc centroid {members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
 # repair
+# Run r08_closure: repair placed clkbuf_1 and clkbuf_2 cells as wire repeaters, on the
+# global route and in this stage, where a new net has no parasitics and looks like a wire
+# of no length. Routed, one on the worst setup path carried 108 fF, and the second
+# round's nineteen carried 1.3 to 3.5 ns of slew at ss. Repair uses no buffer weaker
+# than buf_2.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1}]
 remove_fillers
 if {$mode eq "fast"} {
   set ::clock_reach_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_clock_reach_*]]
   mend_clock_reach 350 100 sky130_fd_sc_hd__clkbuf_8
   repair_design
+  set ::split_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_split_*]]
+  split_far_loads 200 150 sky130_fd_sc_hd__buf_8
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 }
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2

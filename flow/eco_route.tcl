@@ -114,9 +114,13 @@ if {[llength $nets]} {
 }
 
 # antennas
-# Each round of diodes sends the router over the nets that they touch.
+# Each round of diodes sends the router over the nets that they touch. Run r08_closure
+# left 13 nets after three rounds without margin, most barely over the ratio (the worst,
+# an SRAM write enable on met4, at 14,457 against 13,563), since a round adds only what
+# the ratio asks and the new route lengthens some wires again. Each round now repairs to
+# 10% under the ratio.
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 0
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
   route_eco $flow_dir/reports/${output}_drc.rpt
 }
 check_antennas -report_file $flow_dir/reports/${output}_antennas.rpt

@@ -70,7 +70,7 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
 	$(call ECO_MODES,5_route,5_route,6_1)
 	$(call ECO_ROUTE,6_1_3_slow,6_1_round,0,6_1_4_route)
 	$(call ECO_MODES,6_1_round,6_1_round,6_2)
-	$(call ECO_ROUTE,6_2_3_slow,6_eco,3,6_2_4_route)
+	$(call ECO_ROUTE,6_2_3_slow,6_eco,4,6_2_4_route)
 
 eco: $(FLOW_DIR)/6_eco.odb
 

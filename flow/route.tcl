@@ -45,6 +45,10 @@ proc legalize_and_reroute {} {
   detailed_placement
   global_route -end_incremental
 }
+# Wire repeaters: in run r08_closure this repair placed clkbuf_1 cells as repeaters, and
+# one on the worst setup path carried 108 fF once routed. Repair uses no buffer weaker
+# than buf_2.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1}]
 repair_design
 legalize_and_reroute
 estimate_parasitics -global_routing
