@@ -439,7 +439,7 @@ The core tree must reach every sink through the mux and a root gate in 3.5 ns wi
      - 3.10
      - 3.0
 
-The mux and the root gates are placed at the centroid of the core sinks, with the gates between each enable flop and its NAND beside that NAND. The flow places the tree's upper levels itself: below each root gate four clkbuf_16 root buffers take one quarter of the branch's registers each, split twice at the median across the longer side of their spread. Each root buffer drives up to four group buffers at the centroids of the quarters of its part, each group buffer drives sub-group buffers that each take at most four leaves, and each sub-group buffer drives leaf buffers at the centroids of groups of at most 20 registers that span at most 180 um (half perimeter), again split at medians. Every register thus sits below exactly five cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are built the same way, with a clkbuf_4 standing in for the root gate. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate, through two feed buffers at a third and two thirds of the way, and stand midway between the clock pins of their macros. All clock nets take the default routing rule: in run r06_closure the trunks and upper levels were routed with twice the width and spacing on met3 and met4, and the detailed router left 150 wire pieces on them under the minimum area of met3 and met4 without reporting them, which sign-off's DRC found. scan_ck has a clkbuf_16 at its pin and one beside each mux's scan NAND, and a delay buffer at the ring_ck root brings the short ring tree closer to the other trees' mean in shift mode, where scan_ck reaches them all. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC.
+The mux and the root gates are placed at the centroid of the core sinks, with the gates between each enable flop and its NAND beside that NAND. The flow places the tree's upper levels itself: below each root gate four clkbuf_16 root buffers take one quarter of the branch's registers each, split twice at the median across the longer side of their spread. Each root buffer drives up to four group buffers at the centroids of the quarters of its part, each group buffer drives sub-group buffers that each take at most four leaves, and each sub-group buffer drives leaf buffers at the centroids of groups of at most 20 registers that span at most 180 um (half perimeter), again split at medians. Every register thus sits below exactly five cells after the mux, and no branch needs delay cells. The always-on registers of each mux output are built the same way, with a copy of the root gate's cell (sdlclkp_4, enable tied high, test enable tied low) standing in for the gate, so that they sit below the same cells as a gated branch's registers; with a clkbuf_4 in its place (up to run r08_closure) they were the earliest sinks of each tree, 0.1 to 0.13 ns ahead of where the gate cell puts them at the tree stage. The SRAM gates of a branch hang from a root buffer of their own beside the branch's gate and stand midway between the clock pins of their macros. A gate that clocks one macro stands at its pin and is fed through two buffers at a third and two thirds of the way; a prefetch bank gate clocks two macros 370 to 420 um to either side, drives one clkbuf_16 beside it for each macro pin and is fed through one buffer at half the way, so that every SRAM clock pin sits below the same number of cells. In run r08_closure a bank gate drove its two pins itself, 0.32 pF at 1.41 ns of slew at ss, and put the prefetch SRAM clock pins last in the core tree at 4.56 ns. All clock nets take the default routing rule: in run r06_closure the trunks and upper levels were routed with twice the width and spacing on met3 and met4, and the detailed router left 150 wire pieces on them under the minimum area of met3 and met4 without reporting them, which sign-off's DRC found. scan_ck has a clkbuf_16 at its pin and one beside each mux's scan NAND, and a delay buffer at the ring_ck root brings the short ring tree closer to the other trees' mean in shift mode, where scan_ck reaches them all. The tree builder makes only the ring_ck tree. Because both PHY clocks share every buffer below the mux, the tree is built once, with the fast-mode SDC.
 
 In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Run r07_closure adds the sub-group level and four root buffers. Four trees were built on r07's placement and read at the tree stage (placement estimates, ss, fast mode) over the 5,452 core sinks: r06's tree gave 2.421 ns earliest, 3.087 to 3.843 ns between the 5th and 95th percentile and 4.222 ns latest; a sub-group level of at most six leaves under two roots 4.085 ns latest on the prefetch branch; four roots with sub-groups of at most four leaves 2.721, 3.099 to 3.694 and 4.211 ns (kept); the same with two groups a root 2.696, 3.101 to 3.843 and 4.165 ns. The latest sinks are tag registers of the prefetch branch far from the gate, whose root net carries 0.48 pF (0.61 ns) and group net 0.25 pF (0.68 ns): the distance from the centroid to the branch's far sinks, not the fanout, now sets the insertion, so the remaining step is the floorplan (mux and root gates nearer their branches, or the tag arrays nearer the centroid).
 
@@ -544,7 +544,7 @@ Global routing already counts the grid's straps and vias and the macros as block
 
 Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
 
-The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes at the kit's ratio then go in for up to three rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes then go in for up to four rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. SRAM clock pins are left out, since the tree stage gives each a driver of its own. After repair_design, each driver whose net still breaks the slew or capacitance limit (where repair_design stopped with RSZ-0075) has its loads split at medians into groups of at most 200 um half-perimeter, and each group more than 150 um from the driver gets a buf_8 halfway between them. Repair on the global route and in the ECO uses no buffer weaker than buf_2: in run r08_closure both placed clkbuf_1 and clkbuf_2 wire repeaters, the ECO's on new nets that have no parasitics in its view and look like wires of no length, and once routed these carried 1.3 to 3.5 ns of slew, and one on the worst setup path 108 fF. Each diode round repairs to 10% under the kit's ratio, and the second round has up to four: run r08_closure left 13 nets after three rounds at the ratio itself, most barely over it. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

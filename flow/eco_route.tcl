@@ -34,9 +34,10 @@ proc route_eco {report} {
   global flow_dir block
   set tee $flow_dir/reports/eco_route_tee.txt
   utl::teeFileBegin $tee
-  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $::route_iterations} message]
   utl::teeFileEnd
   if {!$failed} {
+    check_route_markers $report
     return
   }
   set handle [open $tee]
@@ -55,6 +56,48 @@ proc route_eco {report} {
     }
   }
   error "detailed routing failed: $message"
+}
+
+# Violations left by the router. In run r09_closure the first round's route held two
+# met1 shorts from its 31st iteration on, and its iterations grew to 20 minutes each; it
+# was stopped in its 57th. The router now stops after route_iterations (the ECO routes of
+# run r08_closure ended in 9 to 22), the nets that its markers name are written to
+# INPUT_DB.access and the session fails, so that the make recipe runs it again with those
+# nets routed anew. A marker whose nets cannot be read fails the session without a retry.
+set ::route_iterations 25
+proc check_route_markers {report} {
+  global block
+  if {![file exists $report]} {
+    error "the router wrote no violation report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers == 0} {
+    return
+  }
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $source {} source
+      foreach candidate [list $source [string map {[ \\[ ] \\]} $source] [string map {\\ {}} $source]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
+          lappend names [$net getName]
+          break
+        }
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "the router left $markers violations and no signal net could be read from $report"
+  }
+  set handle [open $::env(INPUT_DB).access a]
+  puts $handle [join $names "\n"]
+  close $handle
+  close [open $::env(INPUT_DB).retry w]
+  error "the router left $markers violations: nets [join $names {, }] are listed for the next try"
 }
 
 # changed nets
