@@ -9,7 +9,16 @@ set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/libraries.tcl
-read_db $::env(INPUT_DB)
+set output $::env(OUTPUT)
+# A try that ended with router markers left its routed database; the next try starts
+# from it and routes only the nets that the markers name (see check_route_markers).
+set partial $flow_dir/${output}_partial.odb
+set resume [file exists $partial]
+if {$resume} {
+  read_db $partial
+} else {
+  read_db $::env(INPUT_DB)
+}
 source flow/cell_setup.tcl
 set ::clock_tree_built 1
 read_constraints {constraints/fast.sdc flow/scan_free.sdc}
@@ -21,7 +30,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file mkdir $flow_dir/reports
 set block [ord::get_db_block]
-set output $::env(OUTPUT)
 set antenna_rounds $::env(ANTENNA_ROUNDS)
 
 # Detailed routing of the ECO. The router can stop with DRT-1231 on a pin of an untouched
@@ -61,9 +69,12 @@ proc route_eco {report} {
 # Violations left by the router. In run r09_closure the first round's route held two
 # met1 shorts from its 31st iteration on, and its iterations grew to 20 minutes each; it
 # was stopped in its 57th. The router now stops after route_iterations (the ECO routes of
-# run r08_closure ended in 9 to 22), the nets that its markers name are written to
-# INPUT_DB.access and the session fails, so that the make recipe runs it again with those
-# nets routed anew. A marker whose nets cannot be read fails the session without a retry.
+# run r08_closure ended in 9 to 22). The routed database is then written as
+# OUTPUT_partial.odb, the nets that the markers name are listed beside it and in
+# INPUT_DB.access, and the session fails; the make recipe runs it again, and that try
+# starts from the partial database and routes only those nets anew (rerouting all the
+# ECO's nets again took 32 minutes a try and ended with one to three markers in the same
+# place). A marker whose nets cannot be read fails the session without a retry.
 set ::route_iterations 25
 proc check_route_markers {report} {
   global block
@@ -96,14 +107,27 @@ proc check_route_markers {report} {
   set handle [open $::env(INPUT_DB).access a]
   puts $handle [join $names "\n"]
   close $handle
+  global partial
+  write_db $partial
+  set handle [open $partial.markers w]
+  puts $handle [join $names "\n"]
+  close $handle
   close [open $::env(INPUT_DB).retry w]
   error "the router left $markers violations: nets [join $names {, }] are listed for the next try"
 }
 
 # changed nets
-set handle [open $::env(INPUT_DB).nets]
-set names [split [string trim [read $handle]] "\n"]
-close $handle
+# A resumed try takes only the nets of the last try's markers and of pins without access.
+if {$resume} {
+  set handle [open $partial.markers]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  puts "Resuming from $partial"
+} else {
+  set handle [open $::env(INPUT_DB).nets]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+}
 if {[file exists $::env(INPUT_DB).access]} {
   set handle [open $::env(INPUT_DB).access]
   foreach name [split [string trim [read $handle]] "\n"] {
@@ -129,9 +153,17 @@ puts "ECO nets to route: [llength $nets]"
 # Each listed net is therefore made again in this session, under its own name and with
 # its own type and rule, and its pins move to it.
 # A round that changed no net routes nothing.
+# A listed net that still has its wires (a net of a router marker or of a pin without
+# access, untouched by the mode sessions) only loses them: in run r09_closure making one
+# such net again (net17910, a two-pin net between two port buffers) stopped the global
+# router with a segmentation fault in its update of dirty routes.
 if {[llength $nets]} {
   global_route -start_incremental
   foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      continue
+    }
     set name [$net getName]
     set copy [odb::dbNet_create $block ${name}_eco]
     $copy setSigType [$net getSigType]

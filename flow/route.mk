@@ -66,7 +66,7 @@ $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
-	rm -f $(FLOW_DIR)/6_*.odb.nets $(FLOW_DIR)/6_*.odb.access $(FLOW_DIR)/6_*.odb.retry
+	rm -f $(FLOW_DIR)/6_*.odb.nets $(FLOW_DIR)/6_*.odb.access $(FLOW_DIR)/6_*.odb.retry $(FLOW_DIR)/6_*_partial.odb*
 	$(call ECO_MODES,5_route,5_route,6_1)
 	$(call ECO_ROUTE,6_1_3_slow,6_1_round,0,6_1_4_route)
 	$(call ECO_MODES,6_1_round,6_1_round,6_2)
