@@ -96,6 +96,16 @@ standard cells without taps, fill or macros.
      - 0 markers, LVS clean
      - 534,805 (the cell area of ``make utilization``, 44,557 instances)
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`. From r04 on,
+   * - r09_closure
+     - 4f32d0e (frozen)
+     - ECO round 1 (not finished in the session). Clock drivers for the SRAM pins, gate cells on the always-on roots, no weak repeaters, split loads, router iteration cap with retries
+     - flow's extracted view after detailed routing -1.86 / not read
+     - -48.4 / not read
+     - -0.13 (flow's view, before the ECO)
+     - 0 (global); 0 router violations before the ECO
+     - not run
+     - not read
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
