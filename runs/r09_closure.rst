@@ -140,15 +140,20 @@ What happened in the ECO's routing
   routing session) and kept its database; try 2 started from it and routed only the five
   marker nets: 186 violations after its first iteration, 3 from its 6th to its 16th, 2
   from its 17th to its 25th (14 minutes), on net5927 against net17777 and _01093_
-  against net17684. Try 3 started from the same kept database with six nets and was
-  still routing at the end of the session, when the run was stopped.
+  against net17684. Try 3 started from the same kept database with six nets: 195
+  violations after its first iteration, 2 from its 6th on; the run was stopped in its
+  11th iteration (07:11), at the end of the session.
 
 The markers stay among the DFI port buffers and output registers in the last 40 um
 before the east core edge (input and output buffers buf_4, sdfrtp_4 registers at
-x = 2,771 to 2,784 um), where repair_design's and the split's new buffers joined them.
-Routing the same nets again does not clear them; the next step is to give the cells
-there room (placement padding for the port buffers, or moving the cells under each
-marker before the retry), and then to run the ECO to the GDS and sign-off.
+x = 2,771 to 2,784 um). The last two sit on pins of u_dfi.wrmask_q[5] and
+u_dfi.wrdata_q[35] (sdfrtp_4), between their data or scan-data nets and two scan-enable
+nets (net17777 and net17684, buf_12 trees with 40 and 56 SCE pins along the column of
+port registers), which the split's buffers (eco_split_38 and _39, on u_dfi.wrmask_q[0]'s
+net) made crowd further. Routing the same nets again does not clear them; the next step
+is to give the cells there room (placement padding on the port registers' column, or
+moving the cells under each marker before the retry), and then to run the ECO to the
+GDS and sign-off.
 
 What failed or went unchecked
 -----------------------------
