@@ -89,20 +89,28 @@ proc check_route_markers {report} {
     return
   }
   set names {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+  set boxes {}
+  set number {\s*(-?[0-9.]+)\s*}
+  set pattern "srcs:(\[^\n\]*)\n\\s*bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)"
+  foreach {line sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    set box_nets {}
     foreach source [regexp -all -inline {\S+} $sources] {
       regsub {^net:} $source {} source
       foreach candidate [list $source [string map {[ \\[ ] \\]} $source] [string map {\\ {}} $source]] {
         set net [$block findNet $candidate]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
-          lappend names [$net getName]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend box_nets [$net getName]
+          if {[$net getName] ni $names} {
+            lappend names [$net getName]
+          }
           break
         }
       }
     }
+    lappend boxes [list $layer $x1 $y1 $x2 $y2 $box_nets]
   }
-  if {[llength $names] == 0} {
-    error "the router left $markers violations and no signal net could be read from $report"
+  if {[llength $names] == 0 || [llength $boxes] != $markers} {
+    error "the router left $markers violations and [llength $boxes] boxes with [llength $names] signal nets could be read from $report"
   }
   set handle [open $::env(INPUT_DB).access a]
   puts $handle [join $names "\n"]
@@ -112,8 +120,106 @@ proc check_route_markers {report} {
   set handle [open $partial.markers w]
   puts $handle [join $names "\n"]
   close $handle
+  set handle [open $partial.boxes w]
+  puts $handle [join $boxes "\n"]
+  close $handle
   close [open $::env(INPUT_DB).retry w]
   error "the router left $markers violations: nets [join $names {, }] are listed for the next try"
+}
+
+# Room at the markers of a resumed try. In run r09_closure the kept-database tries left
+# the same two met1 shorts for 36 iterations among the DFI port registers at the east
+# edge: the D and SCE pins of one sdfrtp_4 against each other, and an SCE pin against a
+# neighbouring register's output, with every other net there fixed. Before a resumed try,
+# each standard cell whose outline holds a marker and that has a pin on one of its nets
+# is mirrored about its vertical axis in place (a legal orientation in its row, as the
+# detailed placer's mirroring uses), so that its pins meet the tracks anew; every signal
+# and clock net of a mirrored cell, and every signal net with a pin on a cell within
+# marker_window of a marker, is routed anew. Each resumed try mirrors again what its
+# markers name, so a cell mirrored twice is back in its first orientation.
+set ::marker_window 5.0
+proc mend_marker_places {boxes_file} {
+  global block
+  if {![file exists $boxes_file]} {
+    error "the kept database has no marker boxes $boxes_file"
+  }
+  set handle [open $boxes_file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set dbu [$block getDbUnitsPerMicron]
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  set mirrored {}
+  set extra {}
+  foreach line $lines {
+    lassign $line layer x1 y1 x2 y2 box_nets
+    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    set window [expr {round($::marker_window * $dbu)}]
+    foreach inst [$block getInsts] {
+      set outline [$inst getBBox]
+      if {[$outline xMax] < [lindex $box 0] - $window || [$outline xMin] > [lindex $box 2] + $window ||
+          [$outline yMax] < [lindex $box 1] - $window || [$outline yMin] > [lindex $box 3] + $window} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set inst_nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend inst_nets $net
+        }
+      }
+      set holds [expr {[$outline xMin] <= [lindex $box 0] && [$outline xMax] >= [lindex $box 2] &&
+                       [$outline yMin] <= [lindex $box 1] && [$outline yMax] >= [lindex $box 3]}]
+      set on_marker 0
+      foreach net $inst_nets {
+        if {[$net getName] in $box_nets} {
+          set on_marker 1
+        }
+      }
+      if {$holds && $on_marker && [$inst getName] ni $mirrored} {
+        set orient [$inst getOrient]
+        if {![dict exists $mirror $orient]} {
+          error "marker cell [$inst getName] has orientation $orient, which has no mirror here"
+        }
+        set x0 [$outline xMin]
+        set y0 [$outline yMin]
+        $inst setOrient [dict get $mirror $orient]
+        set moved [$inst getBBox]
+        set location [$inst getLocation]
+        $inst setLocation [expr {[lindex $location 0] + $x0 - [$moved xMin]}] [expr {[lindex $location 1] + $y0 - [$moved yMin]}]
+        set moved [$inst getBBox]
+        if {[$moved xMin] != $x0 || [$moved yMin] != $y0} {
+          error "marker cell [$inst getName] moved when mirrored"
+        }
+        lappend mirrored [$inst getName]
+        puts "Marker at $layer ($x1 $y1): [$inst getName] ([$master getName]) mirrored from $orient to [$inst getOrient]"
+        foreach net $inst_nets {
+          lappend extra [$net getName]
+        }
+      } else {
+        foreach net $inst_nets {
+          if {[$net getSigType] ne "CLOCK"} {
+            lappend extra [$net getName]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $mirrored] == 0} {
+    error "no cell under the markers of $boxes_file could be mirrored"
+  }
+  upvar #0 names names
+  set added 0
+  foreach name [lsort -unique $extra] {
+    if {$name ni $names} {
+      lappend names $name
+      incr added
+    }
+  }
+  puts "Markers: [llength $mirrored] cells mirrored, $added nets near the markers added"
 }
 
 # changed nets
@@ -123,6 +229,7 @@ if {$resume} {
   set names [split [string trim [read $handle]] "\n"]
   close $handle
   puts "Resuming from $partial"
+  mend_marker_places $partial.boxes
 } else {
   set handle [open $::env(INPUT_DB).nets]
   set names [split [string trim [read $handle]] "\n"]
