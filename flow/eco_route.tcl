@@ -208,9 +208,9 @@ proc mend_marker_places {boxes_file} {
       }
     }
   }
-  if {[llength $mirrored] == 0} {
-    error "no cell under the markers of $boxes_file could be mirrored"
-  }
+  # A marker that lies in no cell with a pin on its nets (a wire against a rail or
+  # between two wires, as in run r10_closure) mirrors nothing; its nets and their
+  # neighbours are still routed anew.
   upvar #0 names names
   set added 0
   foreach name [lsort -unique $extra] {
