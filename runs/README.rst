@@ -106,6 +106,16 @@ standard cells without taps, fill or macros.
      - not run
      - not read
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`. From r04 on,
+   * - r10_closure
+     - 4f32d0e (frozen)
+     - ECO round 2 routing (not finished in the session). r09's route; cells under the router's kept markers mirrored
+     - flow's view after round 1's route -2.01 / not read
+     - -48.95 / not read
+     - +0.01 (flow's view, after round 1)
+     - 0 (global); round 1 routed to 0 violations
+     - not run
+     - not read
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
