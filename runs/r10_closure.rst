@@ -89,7 +89,7 @@ Stages
 Sign-off
 --------
 
-None yet. When this record was written (12:40), round 2's routing was in its try 7;
+None yet. When this record was written (12:35), round 2's routing was in its try 7;
 the GDS, the whole sign-off run, the own checks and the views wait for it, and the
 sign-off figures of the README stay r08_closure's.
 
