@@ -57,7 +57,7 @@ ECO routing
      - stopped at once: the resumed try required a cell to mirror (commit 3ccc0b9 removes that rule)
    * - Round 2, try 7 again (12:32, resumed, flow of 3ccc0b9)
      - 71 (no cell mirrored; the marker nets and 58 nets near them)
-     - running when this record was written
+     - 1,434 violations after the first iteration, 284 after the 11th (12:50); stopped with the session
 
 Every marker of both rounds lay among the DFI port registers and port buffers within
 40 um of the east core edge (x = 2,760 to 2,795 um, y = 995 to 1,033 um). The column of
@@ -89,9 +89,19 @@ Stages
 Sign-off
 --------
 
-None yet. When this record was written (12:35), round 2's routing was in its try 7;
+None yet. When the session ended (13:00), round 2's routing was in its try 7;
 the GDS, the whole sign-off run, the own checks and the views wait for it, and the
 sign-off figures of the README stay r08_closure's.
+
+Next
+----
+
+Resume try 7 from the kept database (build/flow/6_eco_partial.odb with its .boxes and
+.markers, and 6_2_3_slow.odb.access), finish round 2's diode rounds, then ``make gds``,
+the whole sign-off run, the own checks and the views. For the next placement, spread the
+DFI output-register column at the east edge (placement padding on the u_dfi port
+registers and port buffers), so that the ECO's hold cells fit there, and give each ECO
+routing try a time limit.
 
 What failed or went unchecked
 -----------------------------
