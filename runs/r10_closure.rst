@@ -57,7 +57,7 @@ ECO routing
      - stopped at once: the resumed try required a cell to mirror (commit 3ccc0b9 removes that rule)
    * - Round 2, try 7 again (12:32, resumed, flow of 3ccc0b9)
      - 71 (no cell mirrored; the marker nets and 58 nets near them)
-     - 1,434 violations after the first iteration, 284 after the 11th (12:50); stopped with the session
+     - 1,434 violations after the first iteration, 284 after the 11th (12:50); stopped by hand at 12:56, at the end of the session, so that the kept database stays whole
 
 Every marker of both rounds lay among the DFI port registers and port buffers within
 40 um of the east core edge (x = 2,760 to 2,795 um, y = 995 to 1,033 um). The column of
@@ -89,7 +89,7 @@ Stages
 Sign-off
 --------
 
-None yet. When the session ended (13:00), round 2's routing was in its try 7;
+None yet. When the session ended (12:56), round 2's routing was in its try 7;
 the GDS, the whole sign-off run, the own checks and the views wait for it, and the
 sign-off figures of the README stay r08_closure's.
 
