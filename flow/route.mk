@@ -47,7 +47,10 @@ route: $(FLOW_DIR)/5_route.odb
 # its files and count as wires of no length (run r07_closure: fast setup -2.26 ns before
 # the ECO, -2.81 ns after its route); only the second round repairs antennas.
 # A routing session that finds a pin without an access point lists the pin's net and
-# fails, and is run again with that net routed anew, up to six times.
+# fails, and is run again with that net routed anew, up to six times. Each try has a
+# time limit of two hours (the longest try of runs r08 to r10, with its diode rounds,
+# took 86 minutes): in run r10_closure one router worker stayed in its maze search after
+# DRT-1231 and the session did not end. A try stopped by the limit is run again.
 ECO_MODES = MODE=fast INPUT_DB=$(FLOW_DIR)/$(2).odb OUTPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb SPEF=$(FLOW_DIR)/$(1) \
 	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(3)_1_fast.log flow/eco.tcl && \
 	MODE=shift INPUT_DB=$(FLOW_DIR)/$(3)_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/$(3)_2_shift.odb SPEF=$(FLOW_DIR)/$(1) \
@@ -57,8 +60,10 @@ ECO_MODES = MODE=fast INPUT_DB=$(FLOW_DIR)/$(2).odb OUTPUT_DB=$(FLOW_DIR)/$(3)_1
 ECO_ROUTE = routed=0; \
 	for try in 1 2 3 4 5 6; do \
 	  rm -f $(FLOW_DIR)/$(1).odb.retry; \
-	  if INPUT_DB=$(FLOW_DIR)/$(1).odb OUTPUT=$(2) ANTENNA_ROUNDS=$(3) \
-	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(4)_$$try.log flow/eco_route.tcl; then routed=1; break; fi; \
+	  INPUT_DB=$(FLOW_DIR)/$(1).odb OUTPUT=$(2) ANTENNA_ROUNDS=$(3) timeout 7200 \
+	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/$(4)_$$try.log flow/eco_route.tcl; status=$$?; \
+	  if test $$status = 0; then routed=1; break; fi; \
+	  if test $$status = 124; then echo "ECO routing try $$try stopped after two hours"; continue; fi; \
 	  test -f $(FLOW_DIR)/$(1).odb.retry || break; \
 	done; test $$routed = 1
 
