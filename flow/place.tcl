@@ -384,6 +384,39 @@ if {$step eq "global"} {
   repair_design
   global_connect
 
+  # DFI port column
+  # Every DFI output register stands at its port on the east edge, beside the port
+  # buffers of the DFI inputs and outputs, and the ECO adds the inputs' hold delay cells
+  # there. In runs r09_closure and r10_closure that column (x = 2,770 to 2,790 um) was
+  # filled to the row, and every marker that the ECO's routing left lay in it. Each
+  # cell on a DFI port's net and each DFI output register keeps dfi_port_padding sites
+  # free on either side in detailed placement.
+  set dfi_port_padding 3
+  set padded 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match dfi_* [$bterm getName]]} {
+      continue
+    }
+    set cells {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend cells [$iterm getInst]
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set register [port_register $bterm]
+      if {$register ne ""} {
+        lappend cells $register
+      }
+    }
+    foreach inst $cells {
+      dpl::set_padding_inst $inst $dfi_port_padding $dfi_port_padding
+      incr padded
+    }
+  }
+  puts "DFI port cells padded: $padded"
+  if {$padded == 0} {
+    error "no cell on a DFI port's net"
+  }
+
   # detailed placement
   detailed_placement
   check_placement -verbose
