@@ -4,7 +4,7 @@ ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 
-.PHONY: cts route eco gds signoff clock-tree clock-tree-case
+.PHONY: cts route eco trim gds signoff clock-tree clock-tree-case
 
 # clock tree and post-tree repair
 # The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
@@ -79,6 +79,26 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
 
 eco: $(FLOW_DIR)/6_eco.odb
 
+# Trim of hold delay cells: each ECO session repairs hold in its own mode without seeing
+# fast mode's setup, so delay cells on failing fast-mode setup paths are swapped for
+# weaker ones while hold stays met at tt and ff (flow/eco_trim.tcl); shift and slow mode
+# then repair hold, and the trimmed cells' nets are routed again.
+$(FLOW_DIR)/trim.hash: $(FLOW_DIR)/6_eco.odb $(ROUTE_INPUTS) flow/eco_trim.tcl flow/eco.tcl flow/eco_route.tcl \
+  flow/fill.tcl flow/extract.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/6_trim.odb: $(FLOW_DIR)/trim.hash
+	rm -f $(FLOW_DIR)/6_3_*.odb.nets $(FLOW_DIR)/6_3_*.odb.access $(FLOW_DIR)/6_3_*.odb.retry $(FLOW_DIR)/6_trim_partial.odb*
+	INPUT_DB=$(FLOW_DIR)/6_eco.odb OUTPUT_DB=$(FLOW_DIR)/6_3_1_trim.odb SPEF=$(FLOW_DIR)/6_eco \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_1_trim.log flow/eco_trim.tcl
+	MODE=shift INPUT_DB=$(FLOW_DIR)/6_3_1_trim.odb OUTPUT_DB=$(FLOW_DIR)/6_3_2_shift.odb SPEF=$(FLOW_DIR)/6_eco \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_2_shift.log flow/eco.tcl
+	MODE=slow INPUT_DB=$(FLOW_DIR)/6_3_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_3_slow.odb SPEF=$(FLOW_DIR)/6_eco \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_3_slow.log flow/eco.tcl
+	$(call ECO_ROUTE,6_3_3_slow,6_trim,2,6_3_4_route)
+
+trim: $(FLOW_DIR)/6_trim.odb
+
 # GDS
 # The technology file's LEF paths count from the DEF's folder, so the DEF is written
 # beside it. A LEF that KLayout does not find leaves vias and cells empty, with warnings
@@ -88,7 +108,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_eco.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_trim.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
