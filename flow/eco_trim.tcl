@@ -29,6 +29,8 @@ foreach {corner rules} {slow max typical nom fast min} {
   read_spef -corner $corner $::env(SPEF)_rc$rules.spef
 }
 set block [ord::get_db_block]
+# A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 puts "Fast mode before the trim:"
 report_worst_slack -max
 report_tns
