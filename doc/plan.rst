@@ -393,7 +393,7 @@ The pad block and the PHY clock their own registers at our clock ports, so every
 
 The output budgets leave room only for a flop at the edge, so every DFI output register is placed at the east edge and every HyperBus output register at the west edge, with no logic after them. No minimum delay is given for any input, so each input needs hold delay about equal to its tree's insertion delay at the fast corner.
 
-Every DFI output register stands at its port, beside the port buffers of the DFI inputs and outputs, and the ECO adds the inputs' hold delay cells there. In runs r09_closure and r10_closure that column (x = 2,770 to 2,790 um) was filled to the row, and every marker that the ECO's routing left lay in it. Each cell on a DFI port's net and each DFI output register therefore keeps three sites free on either side in detailed placement; with that, run r11_closure's ECO routed each round in one try after a DRT-1231 retry.
+Every DFI output register stands at its port, beside the port buffers of the DFI inputs and outputs, and the ECO adds the inputs' hold delay cells there. In runs r09_closure and r10_closure that column (x = 2,770 to 2,790 um) was filled to the row, and every marker that the ECO's routing left lay in it. Each cell on a DFI port's net and each DFI output register therefore keeps three sites free on either side in detailed placement; with that, run r11_closure's ECO routed its first round in two tries (the first stopped by DRT-1231) and its second in one.
 
 Clock tree budgets
 ~~~~~~~~~~~~~~~~~~

@@ -108,14 +108,24 @@ standard cells without taps, fill or macros.
 
    * - r10_closure
      - 4f32d0e (frozen)
-     - ECO round 2 routing (not finished in the session). r09's route; cells under the router's kept markers mirrored
-     - flow's view after round 1's route -2.01 / not read
-     - -48.95 / not read
-     - +0.01 (flow's view, after round 1)
-     - 0 (global); round 1 routed to 0 violations
-     - not run
-     - not read
+     - GDS, whole sign-off run (SIGNOFF FAIL: 25 passed; antenna fails on its unused pending row, clocks on the scan_ck port skew in shift, 1.418 ns). r09's route; cells under the router's kept markers mirrored; round 2 routed in eleven tries, by hand
+     - -0.634 (outputs -0.379) / +0.368
+     - -6.85 (endpoints' sum) / 0
+     - +0.026
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - 65,054 placed (sign-off), 587,508
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`. From r04 on,
+   * - r11_closure
+     - 4f32d0e (frozen)
+     - GDS by one ``make gds`` from placement (DFI port column spread), then the trim of hold delay cells; whole sign-off run on each: r11 SIGNOFF OPEN (25 passed), r11t SIGNOFF FAIL (25 passed; antenna fails only on its unused pending row, now removed)
+     - r11 -1.030, r11t -0.200 (outputs -0.502) / +0.330
+     - r11t -2.39 (endpoints' sum) / 0
+     - +0.028
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - 65,226 placed (sign-off), 587,865
+
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.

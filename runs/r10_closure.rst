@@ -58,6 +58,22 @@ ECO routing
    * - Round 2, try 7 again (12:32, resumed, flow of 3ccc0b9)
      - 71 (no cell mirrored; the marker nets and 58 nets near them)
      - 1,434 violations after the first iteration, 284 after the 11th (12:50); stopped by hand at 12:56, at the end of the session, so that the kept database stays whole
+   * - Round 2, try 8 (next session, 13:05, resumed from try 6's kept database, flow of 3ccc0b9)
+     - 71, as try 7
+     - 9 markers after 25 iterations (13:34)
+   * - Round 2, try 9 (13:34, resumed)
+     - 116 (u_dfi.wrdata_q[6] and u_dfi.wrdata_q[13] mirrored)
+     - 5 markers after 25 iterations
+   * - Round 2, try 10 (14:04, resumed)
+     - as listed by try 9's markers
+     - 1 marker after 25 iterations (met1, _01066_ against net15053)
+   * - Round 2, try 11 (14:21, resumed)
+     - as listed by try 10's marker
+     - 0 violations; diode round 1: 6 nets, 46 diodes, routed to 0; 0 antenna nets left (15:13)
+
+Beside tries 8 to 11, two tries ran in a scratch copy with the window for neighbouring
+nets at 0 um instead of 5 um (22 and 19 nets); both ended with markers (1 and 2) after
+a diode round, and their result was not used.
 
 Every marker of both rounds lay among the DFI port registers and port buffers within
 40 um of the east core edge (x = 2,760 to 2,795 um, y = 995 to 1,033 um). The column of
@@ -84,24 +100,31 @@ Stages
      - 1 and 23 hold buffers; 438 nets to route
    * - Flow's final view, fast mode
      - -1.61 ns (TNS -43.0), hold +0.02 ns, 430 slew / 18 capacitance misses
-     - not yet read (round 2 not routed)
+     - -1.30 ns (TNS -22.84), hold +0.03 ns, 121 slew / 6 capacitance misses
 
 Sign-off
 --------
 
-None yet. When the session ended (12:56), round 2's routing was in its try 7;
-the GDS, the whole sign-off run, the own checks and the views wait for it, and the
-sign-off figures of the README stay r08_closure's.
+Whole ``signoff run signoff/pollucite_hbb.toml --record`` on r10's final database, in the
+session after the record above (build/signoff/r10, 15:15 to 15:38, beside run
+r11_closure's): SIGNOFF FAIL, 25 passed. Antenna failed only because its pending row
+had no miss under it (0 nets over the ratio); clocks failed on the scan_ck port skew in
+shift mode at ss (1.418 ns against 1.2 ns, 2 of 134 port registers:
+u_rret_fifo.gen_wptr_sync[3] at 3.036 ns against a mean of 4.454 ns); slack and
+electrical open on their pending rows. Setup in fast mode at ss -0.634 ns (43 of 20,733
+endpoints, u_dfi.fill_wdata[16] from dfi_rddata_p0[16]), outputs -0.379 ns (3 of 132,
+dfi_wrdata_p0[31]); every other mode and corner met; hold +0.026 ns (ff). Slew 121 and
+capacitance 6 pins over at ss (worst _47574_/A 2.541 ns; SRAM dout0 pins of up to
+32.5 fF against 27.56 fF). Wire 6.37 m, 0 router violations, DRC and LVS clean, IR
+0.19%, power 109.38 mW.
 
-Next
-----
+Own checks (one by one, on the same database): clock-tree FAIL (core 4.319 ns fast,
+4.392 ns slow, skew 1.456 ns; hb_ck 2.545 ns, skew 0.429 ns, met), idle power PASS
+(5.2%), utilization PASS (51.13%), scan flush, four-state (RTL and netlist) and mux
+gating PASS, views built. mux-phase-gates was not run on r10.
 
-Resume try 7 from the kept database (build/flow/6_eco_partial.odb with its .boxes and
-.markers, and 6_2_3_slow.odb.access), finish round 2's diode rounds, then ``make gds``,
-the whole sign-off run, the own checks and the views. For the next placement, spread the
-DFI output-register column at the east edge (placement padding on the u_dfi port
-registers and port buffers), so that the ECO's hold cells fit there, and give each ECO
-routing try a time limit.
+Run r11_closure (runs/r11_closure.rst) supersedes this layout: it is made by one
+``make gds`` from placement.
 
 What failed or went unchecked
 -----------------------------
@@ -110,7 +133,8 @@ What failed or went unchecked
   finished from r09's kept database, and round 2 ran by hand with the recipe's
   commands, with try 2 stopped by hand.
 * A router worker can stay in its maze search after DRT-1231 (try 2); the recipe has
-  no time limit on a try, so such a try must be stopped by hand.
+  no time limit on a try, so such a try had to be stopped by hand (commit 10aeffd
+  gives each try two hours).
 * STA-1651 in the ECO's shift and slow sessions (an antenna diode named in the SPEF is
   not connected to the net the SPEF gives it) was traced: the fast session moves loads,
   diodes among them, to new nets (for example ANTENNA_31, ANTENNA_29 and ANTENNA_12743
