@@ -7,13 +7,13 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r08_closure, and the figures marked r04_signoff from the same target on run r04_signoff.
-Neither layout is signed off (see the README and runs/r08_closure.rst): in r08_closure
-fast-mode setup at ss, two DFI outputs, slew and capacitance, 13 antenna nets and the
-core tree are open, so the views serve early integration only. The ring_ck tree carries
-a delay buffer at its root since r06_closure, and since r08_closure its leaves split
-where a register lies far from its buffer, so its insertion is about 2.1 ns later at ss
-than in r05_closure.
+r11_closure (the layout of the committed flow, with the ECO's trim stage), and the
+figures marked r04_signoff from the same target on run r04_signoff. Neither layout is
+signed off (see the README and runs/r11_closure.rst): in r11_closure fast-mode setup at
+ss, four DFI outputs, slew on 27 pins and capacitance on one SRAM output, the core tree
+and the mux phase on the routed netlist are open, so the views serve early integration
+only. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
+r08_closure its leaves split where a register lies far from its buffer.
 
 Views
 -----
@@ -168,7 +168,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r08_closure figures. They run from the rising edge at
+The insertion delays below are run r11_closure figures. They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -186,49 +186,49 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.666 to 4.562
-     - 1.479 to 2.449
-     - 0.964 to 1.557
+     - 2.849 to 4.359
+     - 1.552 to 2.406
+     - 1.000 to 1.541
    * - slow
      - core
      - dfi_slow
-     - 2.817 to 4.720
-     - 1.565 to 2.540
-     - 1.017 to 1.613
+     - 2.870 to 4.383
+     - 1.565 to 2.420
+     - 1.012 to 1.553
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 1.967 to 2.607
-     - 1.093 to 1.430
-     - 0.732 to 0.945
+     - 2.106 to 2.527
+     - 1.143 to 1.385
+     - 0.756 to 0.915
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 3.086 to 3.790
-     - 1.665 to 2.074
-     - 1.079 to 1.340
+     - 3.035 to 3.667
+     - 1.647 to 2.003
+     - 1.071 to 1.298
    * - shift
      - scan_ck
      - scan_ck
-     - 2.900 to 5.434
-     - 1.607 to 2.961
-     - 1.057 to 1.889
+     - 3.090 to 5.035
+     - 1.688 to 2.804
+     - 1.099 to 1.806
    * - all
      - dfi_fast, mux flops
      - dfi_fast
-     - 1.026
-     - 0.567
-     - 0.362
+     - 1.072
+     - 0.591
+     - 0.377
    * - all
      - dfi_slow, mux flops
      - dfi_slow
-     - 1.110
-     - 0.611
-     - 0.391
+     - 1.090
+     - 0.600
+     - 0.383
 
-The latest core sinks are the prefetch SRAM clock pins (u_pb.u_data.u_p3), which since
-r08_closure hang on a clock buffer of their own, 794 um from their bank gate; the mux
-flops likewise sit behind a clock buffer at the far end of each PHY-clock trunk.
+The latest core sinks are prefetch tag registers far from the mux (u_pb.u_tags.line_tag[2][190]),
+and the earliest u_dram_ctl.drain_complete; the mux flops sit behind a clock buffer at
+the far end of each PHY-clock trunk.
 
 Port budgets
 ------------

@@ -118,13 +118,13 @@ standard cells without taps, fill or macros.
 
    * - r11_closure
      - 4f32d0e (frozen)
-     - GDS by one ``make gds`` from placement (DFI port column spread), then the trim of hold delay cells; whole sign-off run on each: r11 SIGNOFF OPEN (25 passed), r11t SIGNOFF FAIL (25 passed; antenna fails only on its unused pending row, now removed)
-     - r11 -1.030, r11t -0.200 (outputs -0.502) / +0.330
-     - r11t -2.39 (endpoints' sum) / 0
-     - +0.028
+     - GDS by one ``make gds`` from placement (DFI port column spread), then the ECO's trim stage; whole sign-off run on each: r11 SIGNOFF OPEN (25 passed), r11t SIGNOFF FAIL (25 passed; antenna fails only on its unused pending row, now removed), r11b (committed flow, driver buffers) SIGNOFF OPEN (26 passed)
+     - r11 -1.030, r11t -0.200, r11b -0.216 (outputs -0.496) / +0.325
+     - r11b -2.59 (endpoints' sum) / 0
+     - +0.029
      - 0 (global); 0 router violations
      - clean; LVS clean
-     - 65,226 placed (sign-off), 587,865
+     - 65,283 placed (sign-off), 588,748
 
 Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted

@@ -6,9 +6,9 @@ into a fresh build folder with their hashes); then ``make route`` and ``make gds
 threads from global placement with the flow of commit 41d37ab (DFI port padding, and the
 two-hour limit on each ECO routing try of 10aeffd). That layout (here "r11") ran the
 whole ECO in one command. The trim stage of commit ee3ec20 was then added after the ECO
-and run by ``make gds`` on r11's ECO database (here "r11t"). The committed flow at the
-end of the session adds buffers at port and SRAM drivers to the trim stage (commits
-after ee3ec20); its result is given under "Trim stage with driver buffers" below.
+and run by ``make gds`` on r11's ECO database (here "r11t"). The committed flow adds buffers at port and SRAM drivers to the trim stage (commits after
+ee3ec20, last 9d4d579); that final layout (here "r11b") is given under "Trim stage with
+driver buffers" below, and its figures are the README's.
 
 Changes and why
 ---------------
@@ -134,7 +134,27 @@ stage on r11's ECO database (a copy of the build folder, 16:42 to 16:55): 31 del
 trimmed as in r11t, 9 driver buffers (scan_mode with 19 loads; eight SRAM dout0 pins)
 and 55 split buffers, 152 nets routed to 0 violations, 0 antenna nets; flow's view
 -0.50 ns (TNS -4.42), hold +0.03 ns, 27 slew / 1 capacitance misses (r11t 136 / 8).
-Its whole sign-off run and own checks were started at 17:05.
+This is the layout of the committed flow, and the README's figures are its.
+
+Whole ``signoff run --record -j 8`` on it (17:05 to 17:27), with the pending rows of
+commit 4cbe45d (the antenna and hb_ck tree rows removed): SIGNOFF OPEN, 26 passed
+(antenna 0 nets, clocks pass); slack and electrical open on their pending rows. Setup in
+fast mode at ss -0.216 ns (27 of 20,721 endpoints, 2.59 ns in all,
+u_wdat_fifo.rptr_gray[2] to u_wdat_fifo.r_data[95]), outputs -0.496 ns (4 of 132,
+dfi_wrdata_p0[30]); fast at tt +1.706 ns and ff +2.205 ns; slow +0.325 ns and shift
++6.205 ns at ss; hold +0.029 ns (ff, every mode). Slew 27 pins over at ss (worst
+_35819_/A2 and eco_split_422033/A, 1.099 ns), none at tt or ff; capacitance 1 pin at ss
+and tt (u_wcb.u_data.u_w0.u_macro/dout0[6], 28.66 fF), none at ff. 0 DRC markers, 0
+router violations, LVS clean; 6.41 m, 457,626 vias; 588,748 um2; 109.38 mW; IR 0.17%.
+
+Own checks, one by one on the same database: clock-tree FAIL (core 4.359 ns fast and
+4.383 ns slow, skew 1.483 ns; hb_ck 2.527 ns and 0.414 ns, met); idle power PASS (3.464
+against 67.355 mW, 5.1%); mux-phase RTL PASS; mux-phase-gates FAIL (ss high phase 5.967
+ns, ff 5.996 ns, at all offsets and in steady fast mode); utilization PASS (51.15%); scan
+flush, four-state (RTL and netlist) and mux gating PASS (ss 3.363 / 1.601 ns, ff 4.848 /
+0.522 ns); views built (19, 157 s), whose insertion delays doc/integration.rst now gives.
+The mux phase at ss is 11 ps shorter than in r11t; the scan_mode net, which feeds the
+muxes' scan NANDs, now has buffers, and this was not traced further.
 
 What failed or went unchecked
 -----------------------------
