@@ -28,6 +28,7 @@ set_propagated_clock [all_clocks]
 foreach {corner rules} {slow max typical nom fast min} {
   read_spef -corner $corner $::env(SPEF)_rc$rules.spef
 }
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 # A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -126,6 +127,215 @@ foreach name $ends {
 }
 puts "Delay cells trimmed: [dict size $swaps], swaps undone for hold: $reverted"
 
+# Output ports behind repeater chains
+# In run r11_closure the four failing DFI outputs (dfi_wrdata_p0[30] worst, -0.496 ns at
+# ss) came from registers beside their ports whose Q also feeds the core. Repair had put
+# the port's output buffer at the end of a chain of three buf_16 wire repeaters that ran
+# about 700 um into the core and back, 2.1 ns after the register's clock pin. Each output
+# buffer whose input is reached only through non-inverting buffers is moved onto the net
+# ahead of the first of them, so that the register drives it directly, when that cell
+# stands within 100 um of it; a repeater left without loads is removed. Clock nets are
+# left alone.
+set repeater_pattern {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$}
+set extra_nets {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set moved_outputs 0
+set removed_repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL" || ![regexp $repeater_pattern [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set output_buffer [$driver getInst]
+  set input [$output_buffer findITerm A]
+  set first [$input getNet]
+  set net $first
+  set chain {}
+  set clock 0
+  while 1 {
+    if {[$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    set ahead [net_driver $net]
+    if {$ahead eq "NULL" || [[$ahead getInst] isBlock] ||
+        ![regexp $repeater_pattern [[[$ahead getInst] getMaster] getName]]} {
+      break
+    }
+    lappend chain [$ahead getInst]
+    set net [[[$ahead getInst] findITerm A] getNet]
+  }
+  if {$clock || [llength $chain] == 0 || $ahead eq "NULL"} {
+    continue
+  }
+  # A chain from a driver far from the port is a wire's repeaters (scan_out), and stays.
+  set a [[$ahead getInst] getBBox]
+  set b [$output_buffer getBBox]
+  set distance [expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) +
+                       abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / [$block getDbUnitsPerMicron]}]
+  if {$distance > 100} {
+    continue
+  }
+  $input disconnect
+  $input connect $net
+  dict set extra_nets [$first getName] 1
+  dict set extra_nets [$net getName] 1
+  incr moved_outputs
+  puts [format "Output %s: %s moved ahead of %d repeaters onto %s (%s), %.0f um from it" \
+    [$bterm getName] [$output_buffer getName] [llength $chain] [$net getName] \
+    [[$ahead getInst] getName] $distance]
+  # repeaters left without loads, from the output buffer's old net back
+  foreach repeater $chain {
+    set out [[$repeater findITerm X] getNet]
+    if {[net_loads $out] > 0} {
+      break
+    }
+    set in [[$repeater findITerm A] getNet]
+    dict unset extra_nets [$out getName]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out
+    dict set extra_nets [$in getName] 1
+    incr removed_repeaters
+  }
+}
+puts "Output buffers moved ahead of repeater chains: $moved_outputs, repeaters removed: $removed_repeaters"
+
+# setup by sizing
+# After the trim the worst fast-mode paths at ss hold no delay cells (run r11_closure:
+# u_wdat_fifo.rptr_gray to r_data and u_pb.u_stream.last_word to stream_index, -0.22 ns
+# at sign-off). Each combinational cell of drive 4 or less on the worst path of an
+# endpoint short of trim_setup_margin at ss takes the next larger size of its family when
+# that gains the endpoint at least 5 ps and leaves hold through the cell at tt and ff at
+# trim_hold_margin or more. No cell or net is added, since a new net has no parasitics in
+# this session. (repair_timing's sizing stops in the global router's callback with a
+# segmentation fault in this session.) A resized cell keeps its place unless it then
+# overlaps, and is legalized with the new cells below.
+set trim_setup_margin 0.05
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] match family size]} {
+      dict lappend sizes $family $size
+    }
+  }
+}
+proc larger_master {name} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $name match family size]} {
+    return ""
+  }
+  set next ""
+  foreach candidate [lsort -integer [dict get $::sizes $family]] {
+    if {$candidate > $size} {
+      set next $candidate
+      break
+    }
+  }
+  if {$next eq ""} {
+    return ""
+  }
+  set lib_cell [get_lib_cells -quiet */${family}_$next]
+  if {$lib_cell eq "" || [get_property [lindex $lib_cell 0] dont_use]} {
+    return ""
+  }
+  return ${family}_$next
+}
+proc endpoint_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 \
+                      -sort_by_slack] 0]
+  if {$path eq ""} {
+    return INF
+  }
+  return [get_property $path slack]
+}
+set resized {}
+set size_tries 0
+set ends {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $trim_setup_margin -sort_by_slack] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+puts "Fast-mode endpoints at ss under [format %.2f $trim_setup_margin] ns of setup: [llength $ends]"
+foreach name $ends {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path points] {
+    set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [$inst isDoNotTouch] || $inst in $cells ||
+        [regexp {df|dl|sdlclkp|conb|tap|fill|decap|diode|clkbuf|clkinv} $master] ||
+        ![regexp {_([0-9]+)$} $master match size] || $size > 4} {
+      continue
+    }
+    lappend cells $inst
+  }
+  set slack [endpoint_slack $pin]
+  foreach inst $cells {
+    if {$slack eq "INF" || $slack >= $trim_setup_margin} {
+      break
+    }
+    set strong [[$inst getMaster] getName]
+    set larger [larger_master $strong]
+    if {$larger eq ""} {
+      continue
+    }
+    incr size_tries
+    set origin [$inst getLocation]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    $inst setLocation {*}$origin
+    set gained [endpoint_slack $pin]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set hold [hold_through $output]
+    if {$gained eq "INF" || $gained < $slack + 0.005 || ($hold ne "INF" && $hold < $trim_hold_margin)} {
+      $inst swapMaster [[ord::get_db] findMaster $strong]
+      $inst setLocation {*}$origin
+      continue
+    }
+    if {![dict exists $resized [$inst getName]]} {
+      dict set resized [$inst getName] $inst
+    }
+    puts [format "Size %s on %s: %s to %s, endpoint %.3f to %.3f ns" [$inst getName] $name \
+            [regsub {sky130_fd_sc_hd__} $strong {}] [regsub {sky130_fd_sc_hd__} $larger {}] $slack $gained]
+    set slack $gained
+  }
+}
+puts "Cells sized up for setup: [dict size $resized] ($size_tries tries)"
+report_worst_slack -max
+report_tns
+
 # Drivers that repair skips
 # repair_design and the ECO's load split leave nets driven by an input port or an SRAM
 # output: in run r11_closure's trimmed layout the scan_mode port (under case analysis in
@@ -141,29 +351,94 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# Margins
+# The nets that this stage adds or routes anew read here on the ECO's parasitics, not on
+# their own: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns of slew at
+# ss, all on nets of this stage or beside them, and one SRAM output's net at 28.66 fF against
+# 27.56 fF, which read under the limit here. So a net is taken when a pin's slew passes
+# 0.9 ns, or when an SRAM output's net carries more than 90% of the macro's limit.
+set slew_limit 0.9
+set_max_transition $slew_limit [current_design]
+set sram_cap_limit INF
+foreach sram $srams {
+  set handle [open $kit_copy/${sram}_TT_1p8V_25C.lib]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line match value]} {
+      set sram_cap_limit [expr {min($sram_cap_limit, $value * 1e-12)}]
+    }
+  }
+  close $handle
+}
+if {$sram_cap_limit eq "INF"} {
+  error "no output capacitance limit in the SRAM views"
+}
+set sram_cap_limit [expr {0.9 * $sram_cap_limit}]
+puts [format "Trim limits: slew %.2f ns, SRAM output nets %.2f fF" $slew_limit [expr {$sram_cap_limit * 1e15}]]
+# Nets over a limit; each maps to the database net, and ::flagged_pins holds every pin
+# over a limit.
 proc violating_nets {} {
+  set names {}
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
-  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match name limit value]
+        && $value > $::slew_limit} {
+      dict set names $name 1
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [get_nets -of_objects $pin]
-      } else {
-        set net [get_nets -quiet [get_full_name [get_ports -quiet $name]]]
-      }
-      if {$net eq ""} {
+      dict set names $name 1
+    }
+  }
+  set scene [sta::find_scene slow]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
-        dict set nets [$db_net getName] $db_net
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [get_nets -of_objects $pin]
+      if {[$net capacitance $scene max] > $::sram_cap_limit} {
+        dict set names [get_full_name $pin] 1
       }
     }
   }
+  set nets {}
+  set ::flagged_pins {}
+  foreach name [dict keys $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+      dict set ::flagged_pins [sta::sta_to_db_pin $pin] 1
+    } else {
+      set net [get_nets -quiet [get_full_name [get_ports -quiet $name]]]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+      dict set nets [$db_net getName] $db_net
+    }
+  }
   return $nets
+}
+# The worst setup slack at ss of the paths through a pin.
+proc setup_through {pin} {
+  set path [lindex [find_timing_paths -path_delay max -through $pin -corner slow -group_path_count 1 \
+                      -sort_by_slack] 0]
+  if {$path eq ""} {
+    return INF
+  }
+  return [get_property $path slack]
 }
 proc halves {members} {
   set xs [lmap member $members {lindex $member 1}]
@@ -223,6 +498,19 @@ dict for {name net} [violating_nets] {
     set box [$driver getBBox]
     set at [list [$box xCenter] [$box yCenter]]
     set cell sky130_fd_sc_hd__buf_4
+  } elseif {[dict exists $::flagged_pins $driver]} {
+    # A standard cell whose own output breaks the limit is too weak for its net (run
+    # r11_closure: an inv_1 on u_clocks.u_hb_mux.functional, 1.10 ns); a buf_8 beside it
+    # takes the loads, unless its paths at ss have under 0.2 ns of setup to spare.
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set slack [setup_through [get_pins $driver_name]]
+    if {$slack ne "INF" && $slack < 0.2} {
+      puts [format "Weak driver %s on %s left: setup slack %.3f ns" $driver_name $name $slack]
+    } else {
+      set box [$driver getBBox]
+      set at [list [$box xCenter] [$box yCenter]]
+      set cell sky130_fd_sc_hd__buf_8
+    }
   }
   if {$at eq ""} {
     continue
@@ -296,7 +584,8 @@ puts "Buffers at drivers that repair skips: $driver_buffers, split buffers: $spl
 
 # Only the new cells may move, so the routed wires of every other cell stay valid.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && ![dict exists $resized [$inst getName]] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -324,6 +613,9 @@ set changed_cells $new_cells
 dict for {name masters} $swaps {
   lappend changed_cells [$block findInst $name]
 }
+dict for {name inst} $resized {
+  lappend changed_cells $inst
+}
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -332,6 +624,16 @@ foreach inst $changed_cells {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+}
+# nets that lost or gained a load when an output buffer moved
+foreach name [dict keys $extra_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set changed_nets $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
