@@ -134,8 +134,8 @@ puts "Delay cells trimmed: [dict size $swaps], swaps undone for hold: $reverted"
 # about 700 um into the core and back, 2.1 ns after the register's clock pin. Each output
 # buffer whose input is reached only through non-inverting buffers is moved onto the net
 # ahead of the first of them, so that the register drives it directly, when that cell
-# stands within 100 um of it; a repeater left without loads is removed. Clock nets are
-# left alone.
+# stands within 100 um of it and a repeater of the chain more than 100 um away; a
+# repeater left without loads is removed. Clock nets are left alone.
 set repeater_pattern {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$}
 set extra_nets {}
 proc net_driver {net} {
@@ -154,6 +154,13 @@ proc net_loads {net} {
     }
   }
   return $count
+}
+proc inst_distance {a b} {
+  set a [$a getBBox]
+  set b [$b getBBox]
+  return [expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) +
+                 abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 /
+                [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 set moved_outputs 0
 set removed_repeaters 0
@@ -186,12 +193,17 @@ foreach bterm [$block getBTerms] {
   if {$clock || [llength $chain] == 0 || $ahead eq "NULL"} {
     continue
   }
-  # A chain from a driver far from the port is a wire's repeaters (scan_out), and stays.
-  set a [[$ahead getInst] getBBox]
-  set b [$output_buffer getBBox]
-  set distance [expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) +
-                       abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / [$block getDbUnitsPerMicron]}]
-  if {$distance > 100} {
+  # A chain from a driver far from the port is a wire's repeaters (scan_out), and stays;
+  # so does a chain whose repeaters all stand near the output buffer, which shields the
+  # port from the driver's other loads (run r12_closure: with its one near repeater
+  # removed, u_dfi.wrdata_q[21] drove loads 600 um away and the output buffer at 1.07 ns
+  # of slew).
+  set distance [inst_distance [$ahead getInst] $output_buffer]
+  set detour 0
+  foreach repeater $chain {
+    set detour [expr {max($detour, [inst_distance $repeater $output_buffer])}]
+  }
+  if {$distance > 100 || $detour <= 100} {
     continue
   }
   $input disconnect
@@ -228,7 +240,7 @@ puts "Output buffers moved ahead of repeater chains: $moved_outputs, repeaters r
 # this session. (repair_timing's sizing stops in the global router's callback with a
 # segmentation fault in this session.) A resized cell keeps its place unless it then
 # overlaps, and is legalized with the new cells below.
-set trim_setup_margin 0.05
+set trim_setup_margin 0.1
 set sizes {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -354,7 +366,7 @@ foreach inst [$block getInsts] {
 # Margins
 # The nets that this stage adds or routes anew read here on the ECO's parasitics, not on
 # their own: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns of slew at
-# ss, all on nets of this stage or beside them, and one SRAM output's net at 28.66 fF against
+# ss, among them nets that this stage had split, and one SRAM output's net at 28.66 fF against
 # 27.56 fF, which read under the limit here. So a net is taken when a pin's slew passes
 # 0.9 ns, or when an SRAM output's net carries more than 90% of the macro's limit.
 set slew_limit 0.9
@@ -493,7 +505,9 @@ dict for {name net} [violating_nets] {
                      [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]]
       }
     }
-    set cell sky130_fd_sc_hd__buf_8
+    # A port's buffer drives the split buffers of the whole net: in run r12_closure a buf_8
+    # at scan_mode drove ten of them across 600 um at 1.05 ns of slew.
+    set cell sky130_fd_sc_hd__buf_16
   } elseif {[[$driver getInst] isBlock]} {
     set box [$driver getBBox]
     set at [list [$box xCenter] [$box yCenter]]
@@ -501,11 +515,16 @@ dict for {name net} [violating_nets] {
   } elseif {[dict exists $::flagged_pins $driver]} {
     # A standard cell whose own output breaks the limit is too weak for its net (run
     # r11_closure: an inv_1 on u_clocks.u_hb_mux.functional, 1.10 ns); a buf_8 beside it
-    # takes the loads, unless its paths at ss have under 0.2 ns of setup to spare.
+    # takes the loads, unless its paths have under 0.2 ns of setup at ss or of hold at tt
+    # and ff to spare, since the buffer makes them faster at ff (run r12_closure: a buf_8
+    # after u_rret_fifo.storage[3][43] left a scan link -0.004 ns short of hold at ff).
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set slack [setup_through [get_pins $driver_name]]
+    set hold [hold_through [get_pins $driver_name]]
     if {$slack ne "INF" && $slack < 0.2} {
       puts [format "Weak driver %s on %s left: setup slack %.3f ns" $driver_name $name $slack]
+    } elseif {$hold ne "INF" && $hold < 0.2} {
+      puts [format "Weak driver %s on %s left: hold slack %.3f ns" $driver_name $name $hold]
     } else {
       set box [$driver getBBox]
       set at [list [$box xCenter] [$box yCenter]]

@@ -82,7 +82,8 @@ eco: $(FLOW_DIR)/6_eco.odb
 # Trim of hold delay cells: each ECO session repairs hold in its own mode without seeing
 # fast mode's setup, so delay cells on failing fast-mode setup paths are swapped for
 # weaker ones while hold stays met at tt and ff (flow/eco_trim.tcl); shift and slow mode
-# then repair hold, and the trimmed cells' nets are routed again.
+# then repair hold, and the trimmed cells' nets are routed again, with up to four diode
+# rounds (run r12_closure: one net on met4 was left over the ratio after two).
 $(FLOW_DIR)/trim.hash: $(FLOW_DIR)/6_eco.odb $(ROUTE_INPUTS) flow/eco_trim.tcl flow/eco.tcl flow/eco_route.tcl \
   flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
@@ -95,7 +96,7 @@ $(FLOW_DIR)/6_trim.odb: $(FLOW_DIR)/trim.hash
 	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_2_shift.log flow/eco.tcl
 	MODE=slow INPUT_DB=$(FLOW_DIR)/6_3_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_3_3_slow.odb SPEF=$(FLOW_DIR)/6_eco \
 	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_3_3_slow.log flow/eco.tcl
-	$(call ECO_ROUTE,6_3_3_slow,6_trim,2,6_3_4_route)
+	$(call ECO_ROUTE,6_3_3_slow,6_trim,4,6_3_4_route)
 
 trim: $(FLOW_DIR)/6_trim.odb
 
