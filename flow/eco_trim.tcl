@@ -164,6 +164,7 @@ proc inst_distance {a b} {
 }
 set moved_outputs 0
 set removed_repeaters 0
+set isolations {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
@@ -227,6 +228,20 @@ foreach bterm [$block getBTerms] {
     dict set extra_nets [$in getName] 1
     incr removed_repeaters
   }
+  # The register's other loads more than 100 um away get a buffer of their own beside it
+  # (inserted below, with the other new cells), so that the port's buffer does not share
+  # the long net: in run r12_closure u_dfi.wrdata_q[27] and [21] drove nets to cells
+  # 300 to 600 um away and their output buffers at 1.03 to 1.08 ns of slew.
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $output_buffer &&
+        [inst_distance [$iterm getInst] [$ahead getInst]] > 100} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $far] > 0} {
+    lappend isolations [list [$net getName] [[$ahead getInst] getName] $far]
+  }
 }
 puts "Output buffers moved ahead of repeater chains: $moved_outputs, repeaters removed: $removed_repeaters"
 
@@ -240,7 +255,7 @@ puts "Output buffers moved ahead of repeater chains: $moved_outputs, repeaters r
 # this session. (repair_timing's sizing stops in the global router's callback with a
 # segmentation fault in this session.) A resized cell keeps its place unless it then
 # overlaps, and is legalized with the new cells below.
-set trim_setup_margin 0.1
+set trim_setup_margin 0.2
 set sizes {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -480,6 +495,17 @@ proc load_pins {members} {
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
+set index 0
+foreach isolation $isolations {
+  lassign $isolation net driver far
+  set box [[$block findInst $driver] getBBox]
+  incr index
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap name $far {get_pins $name}] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name trim_isolate_$index -net_name trim_isolate_net_$index
+  puts "Isolation buffer trim_isolate_$index on $net: [llength $far] loads over 100 um away"
+}
 set driver_buffers 0
 set split_buffers 0
 dict for {name net} [violating_nets] {
