@@ -255,7 +255,10 @@ puts "Output buffers moved ahead of repeater chains: $moved_outputs, repeaters r
 # this session. (repair_timing's sizing stops in the global router's callback with a
 # segmentation fault in this session.) A resized cell keeps its place unless it then
 # overlaps, and is legalized with the new cells below.
-set trim_setup_margin 0.2
+# With a margin of 0.2 ns (run r12_closure, r12c) the stage made 44 size steps on paths
+# into u_dfi.fill_wdata, against 23 with 0.1 ns, and after the route u_dfi.fill_wdata[62]
+# was 0.99 ns short of setup in the flow's view (not traced further).
+set trim_setup_margin 0.1
 set sizes {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
