@@ -548,7 +548,9 @@ Detailed routing runs until it reports no violation. Antennas are repaired mainl
 
 The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes then go in for up to four rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. SRAM clock pins are left out, since the tree stage gives each a driver of its own. After repair_design, each driver whose net still breaks the slew or capacitance limit (where repair_design stopped with RSZ-0075) has its loads split at medians into groups of at most 200 um half-perimeter, and each group more than 150 um from the driver gets a buf_8 halfway between them. Repair on the global route and in the ECO uses no buffer weaker than buf_2: in run r08_closure both placed clkbuf_1 and clkbuf_2 wire repeaters, the ECO's on new nets that have no parasitics in its view and look like wires of no length, and once routed these carried 1.3 to 3.5 ns of slew, and one on the worst setup path 108 fF. Each diode round repairs to 10% under the kit's ratio, and the second round has up to four: run r08_closure left 13 nets after three rounds at the ratio itself, most barely over it. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. The router stops after 25 iterations (the ECO routes of run r08_closure ended in 9 to 22); if markers remain, the routed database is kept and the next try starts from it and routes only the nets that the markers name. In run r09_closure the first round's route held two met1 shorts among the DFI port buffers from its 31st iteration on, with iterations growing to 20 minutes each, and rerouting all of the round's nets again ended with one marker in the same place. A listed net that still has its wires only loses them, since making such a net again stopped the global router (a segmentation fault in its update of dirty routes, run r09_closure). Before a try that starts from the kept database, each standard cell whose outline holds a marker and that has a pin on one of its nets is mirrored about its vertical axis in its row, and its nets and the signal nets of the cells within 5 um of the marker are routed anew: in run r09_closure the same two met1 shorts, between the D or SCD and SCE pins of DFI output registers (sdfrtp_4) and the nets beside them, outlasted 36 iterations of the kept-database tries, and with the two registers mirrored the try routed 61 nets to no violation in 16 iterations (run r10_closure). Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
 
-After the ECO a trim stage swaps hold delay cells on failing fast-mode setup paths for weaker ones. Each ECO session repairs hold in its own mode and does not see fast mode's setup: in run r11_closure the slow sessions added 34 and 17 hold cells on the DFI read-data inputs, where the fast session had left endpoints of u_dfi.fill_wdata without setup room; one dlygate4sd3_1 gives 0.37 ns at ff and 1.27 ns at ss, so an endpoint 0.10 ns short of hold ended 0.37 ns over it at ff and 0.93 ns short of setup at ss, and 22 such endpoints made the worst fast-mode setup of the routed ECO (-1.71 ns in the flow's view). For each failing endpoint at ss, each delay cell on its worst path steps down its family (dlygate4sd3_1 to sd2_1 to sd1_1, dlymetal6s6s_1 to s4s_1 to s2s_1) while the hold slack of every path through it stays at least 0.07 ns at tt and ff in fast mode; the margin covers slow mode, whose input clocks reach the same registers up to 0.03 ns apart from fast mode's. A weaker cell is no wider, so it keeps its place. Shift and slow mode then repair hold in sessions of their own, and the trimmed cells' nets are routed again with up to two diode rounds.
+After the ECO a trim stage swaps hold delay cells on failing fast-mode setup paths for weaker ones. Each ECO session repairs hold in its own mode and does not see fast mode's setup: in run r11_closure the slow sessions added 34 and 17 hold cells on the DFI read-data inputs, where the fast session had left endpoints of u_dfi.fill_wdata without setup room; one dlygate4sd3_1 gives 0.37 ns at ff and 1.27 ns at ss, so an endpoint 0.10 ns short of hold ended 0.37 ns over it at ff and 0.93 ns short of setup at ss, and 22 such endpoints made the worst fast-mode setup of the routed ECO (-1.71 ns in the flow's view). For each failing endpoint at ss, each delay cell on its worst path steps down its family (dlygate4sd3_1 to sd2_1 to sd1_1, dlymetal6s6s_1 to s4s_1 to s2s_1) while the hold slack of every path through it stays at least 0.07 ns at tt and ff in fast mode; the margin covers slow mode, whose input clocks reach the same registers up to 0.03 ns apart from fast mode's. A weaker cell is no wider, so it keeps its place. Shift and slow mode then repair hold in sessions of their own, and the trimmed cells' nets are routed again.
+
+The trim stage then takes four more steps on the same parasitics, before the shift and slow sessions. First, an output buffer that its register reaches only through non-inverting repeaters is moved onto the register's own net when the register stands within 100 um of it and a repeater of the chain more than 100 um away, and a repeater left without loads is removed: in run r11_closure the four failing DFI outputs (dfi_wrdata_p0[30] worst, -0.496 ns at ss) came from registers beside their ports whose Q also feeds the core, and repair had put the output buffer at the end of three buf_16 repeaters that ran about 700 um into the core and back, 2.1 ns after the register's clock pin. A chain from a driver farther away (the scan outputs) is a wire's repeaters, and a chain whose repeaters all stand near the output buffer shields the port from the register's other loads; both stay (in run r12_closure, which moved every output buffer behind a near register, u_dfi.wrdata_q[21] then drove loads 600 um away and its output buffer at 1.07 ns of slew). Second, each combinational cell of drive 4 or less on the worst path of an endpoint with under 0.1 ns of setup at ss takes the next larger size of its family, when that gains the endpoint at least 5 ps and leaves hold through the cell at 0.07 ns or more at tt and ff; no cell or net is added, since a new net has no parasitics in this session, and repair_timing's own sizing stops in this session with a segmentation fault in the global router's callback. Third, a net that breaks a limit and is driven by an input port, an SRAM output or a standard cell whose own output breaks the limit gets a buffer beside its driver that takes every load (buf_16 at a port, whose buffer drives the split buffers of the whole net, buf_4 at an SRAM pin, buf_8 at a standard cell): repair_design leaves the first two (scan_mode is under case analysis in every mode, and a macro pin is not resized), and in run r11_closure an inv_1 drove u_clocks.u_hb_mux.functional at 1.10 ns. A weak driver whose paths have under 0.2 ns of setup at ss, or of hold at tt and ff, keeps its net, since the buffer makes its paths faster at ff (in run r12_closure a buf_8 behind u_rret_fifo.storage[3][43] left a scan link 0.004 ns short of hold at ff). Fourth, that buffer's net and every other net over a limit have their loads split at medians as in the ECO. The limits are taken with margins, 0.9 ns of slew and 90% of the SRAM output's 27.56 fF, because the nets that this stage adds or routes anew read here on the ECO's parasitics: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns at ss, among them nets that the trim stage had split, and one SRAM output's net at 28.66 fF, which had read under the limit here. The new and resized cells are legalized with every other cell locked, and the changed nets are routed with up to four diode rounds (run r12_closure left one net on met4 over the ratio after two).
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 
