@@ -7,10 +7,9 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r11_closure (the layout of the committed flow, with the ECO's trim stage), and the
-figures marked r04_signoff from the same target on run r04_signoff. Neither layout is
-signed off (see the README and runs/r11_closure.rst): in r11_closure fast-mode setup at
-ss, four DFI outputs, slew on 27 pins and capacitance on one SRAM output, the core tree
+r13_release (release 1.0, built by ``make signoff``), and the figures marked r04_signoff
+from the same target on run r04_signoff. The layout is not signed off (see the README and
+runs/r13_release.rst): fast-mode setup at ss on one endpoint (-0.016 ns), the core tree
 and the mux phase on the routed netlist are open, so the views serve early integration
 only. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
 r08_closure its leaves split where a register lies far from its buffer.
@@ -74,7 +73,8 @@ Pin map
 -------
 
 The pins of each group keep to one edge. Positions are pin centres along the edge, from
-its south or west end, in run r04_signoff. Every pin is 0.30 um wide on met3 and 0.14 um
+its south or west end, read from the final database of run r13_release (the same as in
+run r04_signoff, since the floorplan's pin placement has not changed). Every pin is 0.30 um wide on met3 and 0.14 um
 wide on met2, and the LEF abstract gives each shape.
 
 .. list-table::
@@ -125,7 +125,7 @@ below assumes that the parent feeds every strap on met5.
 
    * - Pin
      - Straps
-     - Geometry (run r04_signoff)
+     - Geometry (run r13_release, as in r04_signoff)
    * - VDD
      - 64 on met5
      - horizontal, 1.6 um wide at a 27.20 um pitch, from y = 45.44 to 1,759.04 um, each from x = 10.12 to 2,799.10 um
@@ -133,8 +133,10 @@ below assumes that the parent feeds every strap on met5.
      - 64 on met5
      - the same, from y = 31.84 to 1,745.44 um, so VSS and VDD alternate every 13.60 um
 
-The block's own static drop, fed at these pins, was 0.031% (0.56 mV) in run r04_signoff,
-with the SRAM power estimates below. The parent's drop adds to it.
+The block's own static drop, fed at these pins, was 0.157% on VDD (2.82 mV) and 0.175% on
+VSS (3.14 mV) in run r13_release (sign-off's ir check, with the SRAM power estimates
+below; 0.031% in run r04_signoff with the denser met4 straps of that grid). The parent's
+drop adds to it.
 
 Clocks
 ------
@@ -168,7 +170,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r11_closure figures. They run from the rising edge at
+The insertion delays below are run r13_release figures (release 1.0). They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -186,45 +188,33 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.849 to 4.359
-     - 1.552 to 2.406
-     - 1.000 to 1.541
+     - 2.848 to 4.362
+     - 1.552 to 2.408
+     - 1.000 to 1.542
    * - slow
      - core
      - dfi_slow
-     - 2.870 to 4.383
-     - 1.565 to 2.420
-     - 1.012 to 1.553
+     - 2.862 to 4.379
+     - 1.561 to 2.418
+     - 1.010 to 1.552
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 2.106 to 2.527
-     - 1.143 to 1.385
-     - 0.756 to 0.915
+     - 2.107 to 2.530
+     - 1.143 to 1.387
+     - 0.756 to 0.916
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 3.035 to 3.667
-     - 1.647 to 2.003
-     - 1.071 to 1.298
+     - 3.032 to 3.640
+     - 1.643 to 1.978
+     - 1.067 to 1.283
    * - shift
      - scan_ck
      - scan_ck
-     - 3.090 to 5.035
-     - 1.688 to 2.804
-     - 1.099 to 1.806
-   * - all
-     - dfi_fast, mux flops
-     - dfi_fast
-     - 1.072
-     - 0.591
-     - 0.377
-   * - all
-     - dfi_slow, mux flops
-     - dfi_slow
-     - 1.090
-     - 0.600
-     - 0.383
+     - 3.168 to 5.402
+     - 1.717 to 2.985
+     - 1.119 to 1.911
 
 The latest core sinks are prefetch tag registers far from the mux (u_pb.u_tags.line_tag[2][190]),
 and the earliest u_dram_ctl.drain_complete; the mux flops sit behind a clock buffer at
@@ -321,10 +311,12 @@ is given two core cycles for this reason (Pollucite-HBB specification, section U
 pipeline).
 
 The macro views carry no power either. The power and IR drop figures take 6 mW for each
-512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r04_signoff
-the sign-off run gives 107.0 mW on the workload, of which 41.9 mW are these estimates, and the
-project's idle check gives 3.424 mW idle against 66.704 mW of sustained read for the
-standard cells alone, at tt.
+512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r13_release
+the sign-off run gives 109.4 mW on the workload (fast mode, tt) with these estimates in
+it (in run r04_signoff they made 41.9 mW of 107.0 mW; their share was not read again for
+this run), and the project's idle check
+gives 3.490 mW idle against 67.370 mW of sustained read (5.2%) for the standard cells
+alone, at tt.
 
 What is not timed
 -----------------

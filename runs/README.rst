@@ -125,7 +125,25 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - clean; LVS clean
      - 65,283 placed (sign-off), 588,748
+   * - r12_closure
+     - 4f32d0e (frozen)
+     - GDS from r11's ECO database with three versions of the trim stage (output buffers off repeater detours, sizing, weak-driver buffers, margins); whole sign-off run on r12 and r12b: r12 SIGNOFF FAIL (25 passed; antenna 1 net, hold -0.004 ns), r12b SIGNOFF FAIL (26 passed; setup, and the unused output-setup row); r12c not signed off (flow's view -0.99 ns)
+     - r12 -0.020, r12b -0.012 (outputs met) / r12b +0.328
+     - r12b -0.012 / 0
+     - r12 -0.004, r12b +0.028
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - r12b: count not read, 603,630
+   * - r13_release
+     - 4f32d0e (frozen)
+     - ``make signoff`` from a clean clone (held once after the GDS for ``signoff run --record``, restarted once at the trim stage): SIGNOFF OPEN, 29 passed, only slack open; release 1.0
+     - -0.016 (outputs +0.197) / +0.330
+     - -0.016 / 0
+     - +0.028
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - count not read, 604,425
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
