@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/libraries.tcl
-read_db $flow_dir/6_trim.odb
+read_db $flow_dir/6_size.odb
 source flow/cell_setup.tcl
 
 # A net named like an instance reads in SPEF as a pin of that instance, and its

@@ -4,7 +4,7 @@ ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 
-.PHONY: cts route eco trim gds signoff clock-tree clock-tree-case
+.PHONY: cts route eco trim size gds signoff clock-tree clock-tree-case
 
 # clock tree and post-tree repair
 # The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
@@ -100,6 +100,22 @@ $(FLOW_DIR)/6_trim.odb: $(FLOW_DIR)/trim.hash
 
 trim: $(FLOW_DIR)/6_trim.odb
 
+# Setup sizing on the trimmed route: the trim stage sizes on the ECO's parasitics, and in
+# run r13_release one endpoint ended 0.016 ns short at sign-off after its route. The same
+# sizing runs again on the trimmed route's parasitics (flow/eco_size.tcl), and the
+# resized cells' nets are routed again, with up to four diode rounds.
+$(FLOW_DIR)/size.hash: $(FLOW_DIR)/6_trim.odb $(ROUTE_INPUTS) flow/eco_size.tcl flow/eco_route.tcl flow/fill.tcl \
+  flow/extract.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/6_size.odb: $(FLOW_DIR)/size.hash
+	rm -f $(FLOW_DIR)/6_4_*.odb.nets $(FLOW_DIR)/6_4_*.odb.access $(FLOW_DIR)/6_4_*.odb.retry $(FLOW_DIR)/6_size_partial.odb*
+	INPUT_DB=$(FLOW_DIR)/6_trim.odb OUTPUT_DB=$(FLOW_DIR)/6_4_1_size.odb SPEF=$(FLOW_DIR)/6_trim \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_4_1_size.log flow/eco_size.tcl
+	$(call ECO_ROUTE,6_4_1_size,6_size,4,6_4_2_route)
+
+size: $(FLOW_DIR)/6_size.odb
+
 # GDS
 # The technology file's LEF paths count from the DEF's folder, so the DEF is written
 # beside it. A LEF that KLayout does not find leaves vias and cells empty, with warnings
@@ -109,7 +125,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_trim.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_size.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
