@@ -445,6 +445,8 @@ The mux and the root gates are placed at the centroid of the core sinks, with th
 
 In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Run r07_closure adds the sub-group level and four root buffers. Four trees were built on r07's placement and read at the tree stage (placement estimates, ss, fast mode) over the 5,452 core sinks: r06's tree gave 2.421 ns earliest, 3.087 to 3.843 ns between the 5th and 95th percentile and 4.222 ns latest; a sub-group level of at most six leaves under two roots 4.085 ns latest on the prefetch branch; four roots with sub-groups of at most four leaves 2.721, 3.099 to 3.694 and 4.211 ns (kept); the same with two groups a root 2.696, 3.101 to 3.843 and 4.165 ns. The latest sinks are tag registers of the prefetch branch far from the gate, whose root net carries 0.48 pF (0.61 ns) and group net 0.25 pF (0.68 ns): the distance from the centroid to the branch's far sinks, not the fanout, now sets the insertion, so the remaining step is the floorplan (mux and root gates nearer their branches, or the tag arrays nearer the centroid).
 
+Run r14_release tried two changes on the placement of run r13_release, read at the tree stage (placement estimates, ss, fast mode, without derate, over the 5,452 core sinks). Without change the tree gave 2.715 ns earliest (the always-on branch), 2.988 to 3.556 ns between the 5th and 95th percentile and 4.048 ns latest. The 207 latest sinks, 3.53 to 4.05 ns, were prefetch tag registers that global placement had spread into the pocket beside the south macro row's west end, below the channel and under a group buffer of their own there. A placement blockage over that pocket, with taps removed under it, moved them out, but into the margins around the west region, next to the write data FIFO's head: 2.765 ns earliest, 2.979 to 3.841 ns, 4.456 ns latest (u_wcb.entry_data_q at the west edge of the core). A buffer at the centroid of each root buffer's part, between the root buffer and its group buffers, with one more feed buffer ahead of each SRAM gate, gave 2.962 ns earliest, 3.236 to 4.006 ns and 4.489 ns latest: a clkbuf_16 at ss takes about 0.26 ns with a light load and about 1.0 ns more for each pF, so a repeater costs more than the wire that it shortens, and the far part's new buffer drove the same spread of group buffers (0.75 ns). Neither change was kept. The far sinks are the core-clocked registers that sit with the west region: the read-return FIFO's storage, which the read-hit latency keeps beside the front end (Read-hit latency), the write data FIFO's head and the write buffer's entry registers fed by it, and the tag registers placed among them, 2.2 to 2.4 mm of wire from the PHY clock ports at the east edge. Every path to them passes the port buffer, the NAND-NAND stage, the root gate and four buffers, so the tree is not expected to meet 3.5 ns while those registers stand at the west end; the target stays open.
+
 Write bandwidth
 ~~~~~~~~~~~~~~~
 
@@ -551,6 +553,8 @@ The last timing and electrical repair is an ECO on the routed database. Fast mod
 After the ECO a trim stage swaps hold delay cells on failing fast-mode setup paths for weaker ones. Each ECO session repairs hold in its own mode and does not see fast mode's setup: in run r11_closure the slow sessions added 34 and 17 hold cells on the DFI read-data inputs, where the fast session had left endpoints of u_dfi.fill_wdata without setup room; one dlygate4sd3_1 gives 0.37 ns at ff and 1.27 ns at ss, so an endpoint 0.10 ns short of hold ended 0.37 ns over it at ff and 0.93 ns short of setup at ss, and 22 such endpoints made the worst fast-mode setup of the routed ECO (-1.71 ns in the flow's view). For each failing endpoint at ss, each delay cell on its worst path steps down its family (dlygate4sd3_1 to sd2_1 to sd1_1, dlymetal6s6s_1 to s4s_1 to s2s_1) while the hold slack of every path through it stays at least 0.07 ns at tt and ff in fast mode; the margin covers slow mode, whose input clocks reach the same registers up to 0.03 ns apart from fast mode's. A weaker cell is no wider, so it keeps its place. Shift and slow mode then repair hold in sessions of their own, and the trimmed cells' nets are routed again.
 
 The trim stage then takes four more steps on the same parasitics, before the shift and slow sessions. First, an output buffer that its register reaches only through non-inverting repeaters is moved onto the register's own net when the register stands within 100 um of it and a repeater of the chain more than 100 um away, and a repeater left without loads is removed: in run r11_closure the four failing DFI outputs (dfi_wrdata_p0[30] worst, -0.496 ns at ss) came from registers beside their ports whose Q also feeds the core, and repair had put the output buffer at the end of three buf_16 repeaters that ran about 700 um into the core and back, 2.1 ns after the register's clock pin. A chain from a driver farther away (the scan outputs) is a wire's repeaters, and a chain whose repeaters all stand near the output buffer shields the port from the register's other loads; both stay (in run r12_closure, which moved every output buffer behind a near register, u_dfi.wrdata_q[21] then drove loads 600 um away and its output buffer at 1.07 ns of slew). Second, each combinational cell of drive 4 or less on the worst path of an endpoint with under 0.1 ns of setup at ss takes the next larger size of its family, when that gains the endpoint at least 5 ps and leaves hold through the cell at 0.07 ns or more at tt and ff; no cell or net is added, since a new net has no parasitics in this session, and repair_timing's own sizing stops in this session with a segmentation fault in the global router's callback. Third, a net that breaks a limit and is driven by an input port, an SRAM output or a standard cell whose own output breaks the limit gets a buffer beside its driver that takes every load (buf_16 at a port, whose buffer drives the split buffers of the whole net, buf_4 at an SRAM pin, buf_8 at a standard cell): repair_design leaves the first two (scan_mode is under case analysis in every mode, and a macro pin is not resized), and in run r11_closure an inv_1 drove u_clocks.u_hb_mux.functional at 1.10 ns. A weak driver whose paths have under 0.2 ns of setup at ss, or of hold at tt and ff, keeps its net, since the buffer makes its paths faster at ff (in run r12_closure a buf_8 behind u_rret_fifo.storage[3][43] left a scan link 0.004 ns short of hold at ff). Fourth, that buffer's net and every other net over a limit have their loads split at medians as in the ECO. The limits are taken with margins, 0.9 ns of slew and 90% of the SRAM output's 27.56 fF, because the nets that this stage adds or routes anew read here on the ECO's parasitics: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns at ss, among them nets that the trim stage had split, and one SRAM output's net at 28.66 fF, which had read under the limit here. The new and resized cells are legalized with every other cell locked, and the changed nets are routed with up to four diode rounds (run r12_closure left one net on met4 over the ratio after two).
+
+A sizing stage follows the trim stage and reads the trimmed route's own parasitics. The trim stage sizes on the ECO's parasitics, and after its route run r13_release's sign-off read u_pb.u_stream.stream_index[3] 0.016 ns short of setup at ss. The sizing stage takes the trim stage's second step again, with 0.05 ns of margin: the margin covers only the route of the resized cells' nets, which is all that changes after it. The resized cells are legalized with every other cell locked, their nets are routed again with up to four diode rounds, and the GDS is written from its database. In run r14_release it sized four cells, one of them a nor2_2 to nor2_4 on stream_index[3] (-0.016 to +0.070 ns), and sign-off read +0.024 ns as the worst fast-mode setup at ss.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 
