@@ -7,11 +7,11 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r13_release (release 1.0, built by ``make signoff``), and the figures marked r04_signoff
-from the same target on run r04_signoff. The layout is not signed off (see the README and
-runs/r13_release.rst): fast-mode setup at ss on one endpoint (-0.016 ns), the core tree
-and the mux phase on the routed netlist are open, so the views serve early integration
-only. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
+r14_release (release 1.1, built by ``make signoff``), and the figures marked r04_signoff
+from the same target on run r04_signoff. The layout passes sign-off (SIGNOFF PASS, see
+the README and runs/r14_release.rst); the core tree's insertion and skew and the mux
+phase on the routed netlist miss the specification's targets (rows in signoff/pending),
+while every port budget, which counts the insertion inside the block, is met. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
 r08_closure its leaves split where a register lies far from its buffer.
 
 Views
@@ -73,7 +73,7 @@ Pin map
 -------
 
 The pins of each group keep to one edge. Positions are pin centres along the edge, from
-its south or west end, read from the final database of run r13_release (the same as in
+its south or west end, read from the final database of run r14_release (the same as in
 run r04_signoff, since the floorplan's pin placement has not changed). Every pin is 0.30 um wide on met3 and 0.14 um
 wide on met2, and the LEF abstract gives each shape.
 
@@ -125,7 +125,7 @@ below assumes that the parent feeds every strap on met5.
 
    * - Pin
      - Straps
-     - Geometry (run r13_release, as in r04_signoff)
+     - Geometry (run r14_release, as in r04_signoff)
    * - VDD
      - 64 on met5
      - horizontal, 1.6 um wide at a 27.20 um pitch, from y = 45.44 to 1,759.04 um, each from x = 10.12 to 2,799.10 um
@@ -134,7 +134,7 @@ below assumes that the parent feeds every strap on met5.
      - the same, from y = 31.84 to 1,745.44 um, so VSS and VDD alternate every 13.60 um
 
 The block's own static drop, fed at these pins, was 0.157% on VDD (2.82 mV) and 0.175% on
-VSS (3.14 mV) in run r13_release (sign-off's ir check, with the SRAM power estimates
+VSS (3.14 mV) in run r14_release (sign-off's ir check, with the SRAM power estimates
 below; 0.031% in run r04_signoff with the denser met4 straps of that grid). The parent's
 drop adds to it.
 
@@ -170,7 +170,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r13_release figures (release 1.0). They run from the rising edge at
+The insertion delays below are run r14_release figures (release 1.1). They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -188,7 +188,7 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.848 to 4.362
+     - 2.848 to 4.361
      - 1.552 to 2.408
      - 1.000 to 1.542
    * - slow
@@ -311,7 +311,7 @@ is given two core cycles for this reason (Pollucite-HBB specification, section U
 pipeline).
 
 The macro views carry no power either. The power and IR drop figures take 6 mW for each
-512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r13_release
+512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r14_release
 the sign-off run gives 109.4 mW on the workload (fast mode, tt) with these estimates in
 it (in run r04_signoff they made 41.9 mW of 107.0 mW; their share was not read again for
 this run), and the project's idle check

@@ -143,7 +143,16 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - clean; LVS clean
      - count not read, 604,425
+   * - r14_release
+     - 4f32d0e (frozen)
+     - ``make signoff`` from a clean clone (stopped once after the trim stage and continued with the sizing stage; sign-off record before the final ``make signoff``): SIGNOFF PASS, 29 passed; release 1.1. Two clock tree trials at the tree stage (pocket blockage, added buffer level), neither kept
+     - +0.024 (outputs +0.197) / +0.330
+     - 0 / 0
+     - +0.028
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - count not read, 604,437
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
