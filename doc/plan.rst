@@ -445,7 +445,88 @@ The mux and the root gates are placed at the centroid of the core sinks, with th
 
 In run r04_signoff the tree builder's own tree below each gate had four to five levels and needed up to 1.9 ns of delay cells ahead of the always-on branch, which put the core insertion at 4.95 ns. Run r05_closure, with the placed upper levels and leaves of up to 32 registers, read 4.08 ns and 1.24 ns of skew, and its wide leaves broke the clock-pin slew limit on 2,044 pins. Bounding the leaves' span moves load up to the group buffers: after the tree stage of run r06_closure (placement estimates, ss) a group buffer drives 14 to 28 leaves and its stage takes 0.77 to 1.20 ns, against 0.6 ns in the budget, while the other stages keep to theirs (port buffer and trunk 0.49 ns, NAND-NAND 0.53 ns, root gate 0.41 to 0.45 ns, root buffer 0.57 to 0.64 ns, leaf buffer 0.50 to 0.60 ns). The budget is not met. Run r07_closure adds the sub-group level and four root buffers. Four trees were built on r07's placement and read at the tree stage (placement estimates, ss, fast mode) over the 5,452 core sinks: r06's tree gave 2.421 ns earliest, 3.087 to 3.843 ns between the 5th and 95th percentile and 4.222 ns latest; a sub-group level of at most six leaves under two roots 4.085 ns latest on the prefetch branch; four roots with sub-groups of at most four leaves 2.721, 3.099 to 3.694 and 4.211 ns (kept); the same with two groups a root 2.696, 3.101 to 3.843 and 4.165 ns. The latest sinks are tag registers of the prefetch branch far from the gate, whose root net carries 0.48 pF (0.61 ns) and group net 0.25 pF (0.68 ns): the distance from the centroid to the branch's far sinks, not the fanout, now sets the insertion, so the remaining step is the floorplan (mux and root gates nearer their branches, or the tag arrays nearer the centroid).
 
-Run r14_release tried two changes on the placement of run r13_release, read at the tree stage (placement estimates, ss, fast mode, without derate, over the 5,452 core sinks). Without change the tree gave 2.715 ns earliest (the always-on branch), 2.988 to 3.556 ns between the 5th and 95th percentile and 4.048 ns latest. The 207 latest sinks, 3.53 to 4.05 ns, were prefetch tag registers that global placement had spread into the pocket beside the south macro row's west end, below the channel and under a group buffer of their own there. A placement blockage over that pocket, with taps removed under it, moved them out, but into the margins around the west region, next to the write data FIFO's head: 2.765 ns earliest, 2.979 to 3.841 ns, 4.456 ns latest (u_wcb.entry_data_q at the west edge of the core). A buffer at the centroid of each root buffer's part, between the root buffer and its group buffers, with one more feed buffer ahead of each SRAM gate, gave 2.962 ns earliest, 3.236 to 4.006 ns and 4.489 ns latest: a clkbuf_16 at ss takes about 0.26 ns with a light load and about 1.0 ns more for each pF, so a repeater costs more than the wire that it shortens, and the far part's new buffer drove the same spread of group buffers (0.75 ns). Neither change was kept. The far sinks are the core-clocked registers that sit with the west region: the read-return FIFO's storage, which the read-hit latency keeps beside the front end (Read-hit latency), the write data FIFO's head and the write buffer's entry registers fed by it, and the tag registers placed among them, 2.2 to 2.4 mm of wire from the PHY clock ports at the east edge. Every path to them passes the port buffer, the NAND-NAND stage, the root gate and four buffers, so the tree is not expected to meet 3.5 ns while those registers stand at the west end; the target stays open.
+Run r14_release tried two changes on the placement of run r13_release, read at the tree stage (placement estimates, ss, fast mode, without derate, over the 5,452 core sinks). Without change the tree gave 2.715 ns earliest (the always-on branch), 2.988 to 3.556 ns between the 5th and 95th percentile and 4.048 ns latest. The 207 latest sinks, 3.53 to 4.05 ns, were prefetch tag registers that global placement had spread into the pocket beside the south macro row's west end, below the channel and under a group buffer of their own there. A placement blockage over that pocket, with taps removed under it, moved them out, but into the margins around the west region, next to the write data FIFO's head: 2.765 ns earliest, 2.979 to 3.841 ns, 4.456 ns latest (u_wcb.entry_data_q at the west edge of the core). A buffer at the centroid of each root buffer's part, between the root buffer and its group buffers, with one more feed buffer ahead of each SRAM gate, gave 2.962 ns earliest, 3.236 to 4.006 ns and 4.489 ns latest: a clkbuf_16 at ss takes about 0.26 ns with a light load and about 1.0 ns more for each pF, so a repeater costs more than the wire that it shortens, and the far part's new buffer drove the same spread of group buffers (0.75 ns). Neither change was kept. The far sinks are the core-clocked registers that sit with the west region: the read-return FIFO's storage, which the read-hit latency keeps beside the front end (Read-hit latency), the write data FIFO's head and the write buffer's entry registers fed by it, and the tag registers placed among them, 2.2 to 2.3 mm from the mux and 3.0 to 3.6 mm from the PHY clock ports at the east edge (Manhattan distance). Every path to them passes the port buffer, the NAND-NAND stage, the root gate and four buffers, so the tree is not expected to meet 3.5 ns while those registers stand at the west end; the target stays open.
+
+Far-path budget
+^^^^^^^^^^^^^^^
+
+Before another tree is built, we check on paper whether any floorplan inside the fixed outline lets the core tree reach 3.5 ns. The branches of the present tree, read at the tree stage of run r14_release with ``make tree-stage`` (fast mode, ss, placement estimates, no derate), are listed below with their nearest and farthest sinks. Coordinates are in um, and the mux output stands at (1,678, 838), 1,271 um from the fast clock port at (2,809, 978).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 38 38
+
+   * - Branch
+     - Sinks
+     - Earliest sink (ns)
+     - Latest sink (ns)
+   * - always-on
+     - 68
+     - 2.715, u_dram_ctl.drain_complete (1,049, 847)
+     - 3.376, u_dram_ctl.drain_age[1] (1,054, 853)
+   * - fifo
+     - 704
+     - 3.067, u_rret_fifo.storage[1][13] (708, 497)
+     - 3.776, u_wdat_fifo.r_data[15] (484, 1,329)
+   * - pb
+     - 1,856
+     - 3.002, u_pb.u_tags.allocated[5] (2,105, 543)
+     - 4.048, u_pb.u_tags.line_tag[0][225] (395, 363)
+   * - wcb
+     - 1,500
+     - 2.937, u_wcb.u_tags.dirty[82] (1,793, 1,209)
+     - 3.606, u_wcb.u_tags.tag_q[282] (811, 948)
+   * - sched
+     - 1,317
+     - 2.964, u_sched.queue_data[3][57] (2,577, 836)
+     - 3.200, u_sched.bank_row[2][12] (2,596, 1,168)
+   * - SRAM gates
+     - 7
+     - 2.939, prefetch p2 clk0 (2,057, 394)
+     - 3.375, mask clk0 (60, 1,363)
+
+The latest path of the pb branch reads, stage by stage: port buffer 0.412 ns on 0.231 pF with 0.128 ns of trunk wire, NAND2 0.210 ns, NAND3 0.194 ns, root gate 0.497 ns on 0.048 pF, root buffer 0.746 ns on 0.480 pF with 0.084 ns of wire, group buffer 0.743 ns on 0.253 pF (its input slew is 0.74 ns), sub-group buffer 0.564 ns on 0.204 pF and leaf buffer 0.398 ns on 0.075 pF. The cell delays follow from the kit's ss Liberty within 0.05 ns, so the budget below is computed from the same tables by ``scripts/tree_budget.py``. A clkbuf_16 at ss rises in about 0.27 ns plus 1.03 ns per pF, and met3 adds 0.215 fF and 0.157 ohm per um, so a run of 2 mm loads its driver with 0.43 pF and adds only about 0.07 ns of wire delay. A run is therefore cheapest unrepeated, and every buffer level costs at least 0.3 ns.
+
+The budget takes the tree that the far sinks need at best: the port buffer and trunk, the NAND-NAND stage and the root gate as built, then one clkbuf_16 beside the gate for each run, a point-to-point run to a tap buffer at the centre of its region, the tap driving the region's leaves, and leaves of at most 20 registers. The branch with the most leaves (93, prefetch) sets how many runs leave the gate. Three tap sizes are tried (12 leaves on 800 um of wire, 8 on 600 um, 4 on 300 um), and with 24 runs the gate drives three splitters, each feeding eight run drivers. The table gives the best of the three, with 0.3 ns added for routing (routed minus tree-stage latest arrival in run r14_release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - Floorplan
+     - Far sink (um)
+     - Run (um)
+     - Tree stage (ns)
+     - Routed (ns)
+   * - Present
+     - (17, 174), prefetch registers in the south-west pocket
+     - 2,325
+     - 3.546
+     - 3.846
+   * - Macros mirrored, every clk0 facing east
+     - the same registers
+     - 2,325
+     - 3.546
+     - 3.846
+   * - Core registers kept east of the hb_ck region, pocket closed to core cells
+     - (30, 1,340), data registers of the north row's westmost macro
+     - 2,150
+     - 3.478
+     - 3.778
+   * - Both rows moved east by half the spare width, mirrored, core registers east of x = 350 um
+     - (350, 450)
+     - 1,716
+     - 3.306
+     - 3.606
+   * - Bound, not a floorplan: every core sink within 1,000 um of the mux
+     - (978, 538)
+     - 1,000
+     - 3.019
+     - 3.319
+
+The head of the tree, from the port to the root gate's output, takes 1.40 to 1.62 ns, the splitters that 24 runs need 0.35 ns, and the tap and leaf below a run 0.77 to 0.93 ns. That leaves 0.5 to 0.7 ns for the run inside 3.5 ns with the routing allowance, enough for about 1.0 mm from the mux. The seven macros cannot come that close. The north row needs 2,769 um of the core's 2,789 um, and the two rows together leave 620 um spare, so in any arrangement one macro starts within about 350 um of the west edge. Its data registers stand along its port-0 edge, at least 1.7 mm from the mux, and the mux cannot move west without taking the same distance from the trunk. Moving the mux west costs the east sinks the same wire, since the scheduler's registers stand within 600 um of the port. No floorplan inside the outline reaches 3.5 ns on paper, and the segment that limits it is the run from the mux to the westmost macro's data registers, on top of a head and levels that already take 2.3 ns. The tree was therefore not rebuilt, and the core insertion and skew targets stay open (see the pending rows of the sign-off limits).
+
+The skew target follows the insertion. The DFI port registers hang from the always-on and scheduler branches, at 3.05 to 3.36 ns for the output registers at the tree stage, and the worst DFI output (dfi_frequency[0], +0.197 ns at ss in run r14_release) loses about 0.105 ns for each 0.1 ns that its register's clock comes later. With the latest sink at 4.36 ns routed, a skew of 0.6 ns would put every DFI register at 3.76 ns or later, up to 0.7 ns later than now, and the DFI inputs, which have no minimum delay, would need more hold delay at ff in the east column, which runs r09_closure and r10_closure found full. Such a tree was not built or timed.
 
 Write bandwidth
 ~~~~~~~~~~~~~~~
