@@ -10,9 +10,8 @@ set flow_dir $::env(FLOW_DIR)
 set mode $::env(MODE)
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/libraries.tcl
+source flow/corner_modes.tcl
 read_db $::env(INPUT_DB)
-source flow/cell_setup.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
@@ -23,8 +22,8 @@ if {$mode eq "fast"} {
 } else {
   set constraints [list constraints/$mode.sdc]
 }
-read_constraints $constraints
-set_propagated_clock [all_clocks]
+read_corner_constraints $constraints
+source flow/cell_setup.tcl
 
 # extracted parasitics
 # Nets changed by an earlier mode's session have no parasitics in the files, and count

@@ -18,12 +18,11 @@
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/libraries.tcl
+source flow/corner_modes.tcl
 read_db $::env(INPUT_DB)
-source flow/cell_setup.tcl
 set ::clock_tree_built 1
-read_constraints {constraints/fast.sdc flow/scan_free.sdc}
-set_propagated_clock [all_clocks]
+read_corner_constraints {constraints/fast.sdc flow/scan_free.sdc}
+source flow/cell_setup.tcl
 foreach {corner rules} {slow max typical nom fast min} {
   read_spef -corner $corner $::env(SPEF)_rc$rules.spef
 }

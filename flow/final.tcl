@@ -3,9 +3,8 @@
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/libraries.tcl
+source flow/corner_modes.tcl
 read_db $flow_dir/6_size.odb
-source flow/cell_setup.tcl
 
 # A net named like an instance reads in SPEF as a pin of that instance, and its
 # parasitics are lost (STA-1652), so any such net gets a suffix.
@@ -23,8 +22,8 @@ write_def $flow_dir/final.def
 
 # extracted parasitics
 set ::clock_tree_built 1
-read_constraints {constraints/fast.sdc flow/scan_free.sdc}
-set_propagated_clock [all_clocks]
+read_corner_constraints {constraints/fast.sdc flow/scan_free.sdc}
+source flow/cell_setup.tcl
 source flow/extract.tcl
 extract_corners $flow_dir/final
 report_worst_slack -max

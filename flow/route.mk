@@ -67,7 +67,8 @@ ECO_ROUTE = routed=0; \
 	  test -f $(FLOW_DIR)/$(1).odb.retry || break; \
 	done; test $$routed = 1
 
-$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_route.odb $(ROUTE_INPUTS) flow/corner_modes.tcl flow/eco.tcl flow/eco_route.tcl flow/fill.tcl \
+  flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.hash
@@ -84,8 +85,8 @@ eco: $(FLOW_DIR)/6_eco.odb
 # weaker ones while hold stays met at tt and ff (flow/eco_trim.tcl); shift and slow mode
 # then repair hold, and the trimmed cells' nets are routed again, with up to four diode
 # rounds (run r12_closure: one net on met4 was left over the ratio after two).
-$(FLOW_DIR)/trim.hash: $(FLOW_DIR)/6_eco.odb $(ROUTE_INPUTS) flow/eco_trim.tcl flow/eco.tcl flow/eco_route.tcl \
-  flow/fill.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/trim.hash: $(FLOW_DIR)/6_eco.odb $(ROUTE_INPUTS) flow/corner_modes.tcl flow/eco_trim.tcl flow/eco.tcl \
+  flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_trim.odb: $(FLOW_DIR)/trim.hash
@@ -104,8 +105,8 @@ trim: $(FLOW_DIR)/6_trim.odb
 # run r13_release one endpoint ended 0.016 ns short at sign-off after its route. The same
 # sizing runs again on the trimmed route's parasitics (flow/eco_size.tcl), and the
 # resized cells' nets are routed again, with up to four diode rounds.
-$(FLOW_DIR)/size.hash: $(FLOW_DIR)/6_trim.odb $(ROUTE_INPUTS) flow/eco_size.tcl flow/eco_route.tcl flow/fill.tcl \
-  flow/extract.tcl FORCE
+$(FLOW_DIR)/size.hash: $(FLOW_DIR)/6_trim.odb $(ROUTE_INPUTS) flow/corner_modes.tcl flow/eco_size.tcl flow/eco_route.tcl \
+  flow/fill.tcl flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/6_size.odb: $(FLOW_DIR)/size.hash
@@ -125,7 +126,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_size.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/final.tcl flow/extract.tcl FORCE
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_size.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/corner_modes.tcl flow/final.tcl \
+  flow/extract.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash
