@@ -629,7 +629,7 @@ Global routing already counts the grid's straps and vias and the macros as block
 
 Detailed routing runs until it reports no violation. Antennas are repaired mainly on the global route, in a single pass that tries layer jumps before diodes and keeps a 20% margin on the kit's ratio for the detailed router's longer wires. Diodes added after detailed routing make the router start over from its first pass (9,042 diodes on 2,594 nets took a finished route back to 68,100 violations in run r05_closure), so only the nets that still break the ratio after detailed routing get diodes there, at the kit's ratio, for up to three rounds.
 
-The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes then go in for up to four rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. SRAM clock pins are left out, since the tree stage gives each a driver of its own. After repair_design, each driver whose net still breaks the slew or capacitance limit (where repair_design stopped with RSZ-0075) has its loads split at medians into groups of at most 200 um half-perimeter, and each group more than 150 um from the driver gets a buf_8 halfway between them. Repair on the global route and in the ECO uses no buffer weaker than buf_2: in run r08_closure both placed clkbuf_1 and clkbuf_2 wire repeaters, the ECO's on new nets that have no parasitics in its view and look like wires of no length, and once routed these carried 1.3 to 3.5 ns of slew, and one on the worst setup path 108 fF. Each diode round repairs to 10% under the kit's ratio, and the second round has up to four: run r08_closure left 13 nets after three rounds at the ratio itself, most barely over it. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. The router stops after 25 iterations (the ECO routes of run r08_closure ended in 9 to 22); if markers remain, the routed database is kept and the next try starts from it and routes only the nets that the markers name. In run r09_closure the first round's route held two met1 shorts among the DFI port buffers from its 31st iteration on, with iterations growing to 20 minutes each, and rerouting all of the round's nets again ended with one marker in the same place. A listed net that still has its wires only loses them, since making such a net again stopped the global router (a segmentation fault in its update of dirty routes, run r09_closure). Before a try that starts from the kept database, each standard cell whose outline holds a marker and that has a pin on one of its nets is mirrored about its vertical axis in its row, and its nets and the signal nets of the cells within 5 um of the marker are routed anew: in run r09_closure the same two met1 shorts, between the D or SCD and SCE pins of DFI output registers (sdfrtp_4) and the nets beside them, outlasted 36 iterations of the kept-database tries, and with the two registers mirrored the try routed 61 nets to no violation in 16 iterations (run r10_closure). Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
+The last timing and electrical repair is an ECO on the routed database. Fast mode repairs wires, setup and hold on the extracted parasitics of the detailed route, and shift and slow mode then repair hold, each in a session of its own, since the timer holds one mode's constraints at a time. Each of these sessions, and those of the trim, sizing and final stages, reads the mode's SDC once for each corner, into an SDC mode of its own, so that every corner is timed as sign-off times it, one at a time. With the three corners in one mode, as up to run r14_release, the timer gave the core clock, a generated clock at the mux output, the earliest source latency of any corner and the latest of any at every corner: on run r14_release's final database u_dfi.fill_wdata[62] read -0.630 ns of setup at ss, with 0.364 ns (the ff figure) from the port to the mux output, where sign-off reads +0.048 ns with 1.041 ns, and the DFI read-data inputs read up to 0.76 ns short of hold at ff where sign-off reads them met. Hold repair had padded those inputs with delay cells (eight on fill_wdata[62], 7.76 ns at ss) for hold misses that did not exist, and the trim stage then worked on setup misses that sign-off never saw. The stages before the ECO (the tree stage's mode repair and the repair on the global route) and the ECO's routing sessions still read the three corners in one mode. Cells that the repair leaves alone are locked while the new and resized cells are legalized, so their wires stay valid. Every net whose pins changed, whether by a new, resized or moved cell, a swapped pin or a load moved to a clone, loses its wires, and only those nets are routed again, globally and then in detail. Incremental global routing takes only nets that change in its own session, so the routing session makes each listed net again, under its own name, before it routes. In run r06_closure it only connected their pins again, and the 177 nets that the fast session had created were left unrouted. Antenna diodes then go in for up to four rounds, each followed by a detailed route. The ECO runs in two rounds: the second repeats the three sessions on the extracted parasitics of the first round's route, because rerouted nets change their loads and repair_design on extracted parasitics can resize but not always buffer (RSZ-0075), and only the second round places diodes. After repair_timing -hold, which can stop with endpoints still short (RSZ-0064), each endpoint whose hold slack stays under 0.02 ns and whose setup slack at ss is at least 0.8 ns gets a dlygate4sd1_1 of its own at its pin, and another in each of up to two more passes while it stays short (the cell gives about 0.33 ns at ss and 0.1 ns at ff); asynchronous pins and the clock mux's cells are left out. In each round's fast session, a register clock pin more than 350 um from the driver of its clock net gets a clkbuf_8 at the centre of its group of far sinks, and the net's near sinks one of their own, so that the long wire drives only buffer inputs: in run r07_closure the ring's last register, 1,053 um from its leaf buffer, and the core mux's flops at the far ends of the PHY-clock trunks gave 18 clock pins over 150 ps at tt. SRAM clock pins are left out, since the tree stage gives each a driver of its own. After repair_design, each driver whose net still breaks the slew or capacitance limit (where repair_design stopped with RSZ-0075) has its loads split at medians into groups of at most 200 um half-perimeter, and each group more than 150 um from the driver gets a buf_8 halfway between them. Repair on the global route and in the ECO uses no buffer weaker than buf_2: in run r08_closure both placed clkbuf_1 and clkbuf_2 wire repeaters, the ECO's on new nets that have no parasitics in its view and look like wires of no length, and once routed these carried 1.3 to 3.5 ns of slew, and one on the worst setup path 108 fF. Each diode round repairs to 10% under the kit's ratio, and the second round has up to four: run r08_closure left 13 nets after three rounds at the ratio itself, most barely over it. The detailed router can stop with DRT-1231 on a pin of an untouched net that a new or resized neighbour left without an access point (run r07_closure, after 51 hold buffers); that net then loses its wires and the router runs again. The router stops after 25 iterations (the ECO routes of run r08_closure ended in 9 to 22); if markers remain, the routed database is kept and the next try starts from it and routes only the nets that the markers name. In run r09_closure the first round's route held two met1 shorts among the DFI port buffers from its 31st iteration on, with iterations growing to 20 minutes each, and rerouting all of the round's nets again ended with one marker in the same place. A listed net that still has its wires only loses them, since making such a net again stopped the global router (a segmentation fault in its update of dirty routes, run r09_closure). Before a try that starts from the kept database, each standard cell whose outline holds a marker and that has a pin on one of its nets is mirrored about its vertical axis in its row, and its nets and the signal nets of the cells within 5 um of the marker are routed anew: in run r09_closure the same two met1 shorts, between the D or SCD and SCE pins of DFI output registers (sdfrtp_4) and the nets beside them, outlasted 36 iterations of the kept-database tries, and with the two registers mirrored the try routed 61 nets to no violation in 16 iterations (run r10_closure). Wires, setup and fast-mode hold are also repaired on the global route's parasitics before detailed routing, outside incremental mode, with the moved cells' nets routed again afterwards: in run r08_closure that took about two minutes and brought 979 slew misses to 26 and fast setup from -1.32 ns to -0.39 ns. (In incremental mode the global router reroutes the nets of every repeater at once; in run r05_closure, in a congested channel, the first pass of repair_design had not ended after ten minutes.) The global route's parasitics still underrate the detailed route where it detours: in run r08_closure a three-pin net with 336 um of half-perimeter had 1,311 um of wire and five times the estimated capacitance, and the detailed route read 3,458 slew misses.
 
 After the ECO a trim stage swaps hold delay cells on failing fast-mode setup paths for weaker ones. Each ECO session repairs hold in its own mode and does not see fast mode's setup: in run r11_closure the slow sessions added 34 and 17 hold cells on the DFI read-data inputs, where the fast session had left endpoints of u_dfi.fill_wdata without setup room; one dlygate4sd3_1 gives 0.37 ns at ff and 1.27 ns at ss, so an endpoint 0.10 ns short of hold ended 0.37 ns over it at ff and 0.93 ns short of setup at ss, and 22 such endpoints made the worst fast-mode setup of the routed ECO (-1.71 ns in the flow's view). For each failing endpoint at ss, each delay cell on its worst path steps down its family (dlygate4sd3_1 to sd2_1 to sd1_1, dlymetal6s6s_1 to s4s_1 to s2s_1) while the hold slack of every path through it stays at least 0.07 ns at tt and ff in fast mode; the margin covers slow mode, whose input clocks reach the same registers up to 0.03 ns apart from fast mode's. A weaker cell is no wider, so it keeps its place. Shift and slow mode then repair hold in sessions of their own, and the trimmed cells' nets are routed again.
 
