@@ -255,6 +255,7 @@ module phb_mux_phase_tb;
         if ($realtime - last_fall > low_max[window])
           low_max[window] = $realtime - last_fall;
         phases[window]++;
+        note_phase($realtime - last_fall, 1'b0);
         if ($realtime - last_fall > 13.0) begin
           swaps[window]++;
           if (host_open)
@@ -263,12 +264,15 @@ module phb_mux_phase_tb;
       end
       if (last_rise >= 0.0)
         classify_period($realtime - last_rise);
+      else
+        open_switch_window("start");
       last_rise = $realtime;
     end else if (core_clk === 1'b0) begin
       if (last_rise >= 0.0) begin
         if ($realtime - last_rise < high_min[window])
           high_min[window] = $realtime - last_rise;
         phases[window]++;
+        note_phase($realtime - last_rise, 1'b1);
         last_fall = $realtime;
         host_open = hb_cs_n === 1'b0;
       end
@@ -292,12 +296,97 @@ module phb_mux_phase_tb;
       kind = 1;
     if (period > 23.9 && period < 24.1)
       kind = 2;
-    if (kind == 2 && period_kind == 1)
+    if (kind == 2 && period_kind == 1) begin
       switches_to_slow++;
-    if (kind == 1 && period_kind == 2)
+      open_switch_window("to_slow");
+    end
+    if (kind == 1 && period_kind == 2) begin
       switches_to_fast++;
+      open_switch_window("to_fast");
+    end
     if (kind != 0)
       period_kind = kind;
+  endfunction
+
+  // phases around each switch
+  // The switch is seen at the end of the first whole period of the new clock. Its window takes the
+  // SWITCH_BEFORE phases up to there, which reach several cycles of the old clock back past the
+  // select change (two enable flops on the old clock's falling edge), and SWITCH_AFTER phases after.
+  // The first edges after reset get a window of their own. A phase that leaves the history outside
+  // every window counts as steady.
+  localparam int SWITCH_BEFORE = 16;
+  localparam int SWITCH_AFTER = 16;
+  realtime history_length [SWITCH_BEFORE];
+  bit history_high [SWITCH_BEFORE];
+  bit history_claimed [SWITCH_BEFORE];
+  int history_count = 0;
+  string switch_name;
+  realtime switch_at;
+  realtime switch_high_min;
+  realtime switch_low_min;
+  int switch_phases = 0;
+  int switch_after = 0;
+  realtime steady_high_min = 1.0e9;
+  realtime steady_low_min = 1.0e9;
+  int steady_phases = 0;
+
+  function automatic void file_switch_phase(realtime length, bit high);
+    if (high && length < switch_high_min)
+      switch_high_min = length;
+    if (!high && length < switch_low_min)
+      switch_low_min = length;
+    switch_phases++;
+  endfunction
+
+  function automatic void file_steady_phase(realtime length, bit high);
+    if (high && length < steady_high_min)
+      steady_high_min = length;
+    if (!high && length < steady_low_min)
+      steady_low_min = length;
+    steady_phases++;
+  endfunction
+
+  function automatic void note_phase(realtime length, bit high);
+    if (history_count == SWITCH_BEFORE && !history_claimed[SWITCH_BEFORE - 1])
+      file_steady_phase(history_length[SWITCH_BEFORE - 1], history_high[SWITCH_BEFORE - 1]);
+    for (int i = SWITCH_BEFORE - 1; i > 0; i--) begin
+      history_length[i] = history_length[i - 1];
+      history_high[i] = history_high[i - 1];
+      history_claimed[i] = history_claimed[i - 1];
+    end
+    history_length[0] = length;
+    history_high[0] = high;
+    history_claimed[0] = switch_after > 0;
+    if (history_count < SWITCH_BEFORE)
+      history_count++;
+    if (switch_after > 0) begin
+      file_switch_phase(length, high);
+      switch_after--;
+      if (switch_after == 0)
+        $display("mux_switch: %0s offset_ns %0.3f at_ns %0.3f phases %0d high_min_ns %0.3f low_min_ns %0.3f",
+                 switch_name, slow_offset_ns, switch_at, switch_phases, switch_high_min, switch_low_min);
+    end
+  endfunction
+
+  function automatic void open_switch_window(string name);
+    switch_name = name;
+    switch_at = $realtime;
+    switch_high_min = 1.0e9;
+    switch_low_min = 1.0e9;
+    switch_phases = 0;
+    for (int i = 0; i < history_count; i++) begin
+      file_switch_phase(history_length[i], history_high[i]);
+      history_claimed[i] = 1'b1;
+    end
+    switch_after = SWITCH_AFTER;
+  endfunction
+
+  function automatic void report_steady();
+    for (int i = 0; i < history_count; i++)
+      if (!history_claimed[i])
+        file_steady_phase(history_length[i], history_high[i]);
+    $display("mux_switch: steady phases %0d high_min_ns %0.3f low_min_ns %0.3f", steady_phases, steady_high_min,
+             steady_low_min);
   endfunction
 
   // host traffic
@@ -403,6 +492,7 @@ module phb_mux_phase_tb;
 
       report();
     end
+    report_steady();
     $finish;
   end
 

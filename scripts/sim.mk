@@ -89,9 +89,19 @@ MUX_PHASE_GATES_OPENROAD := timeout 1800 openroad -no_init -exit -threads 1
 SIM_TIMING_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
 # The mux output is the NAND3's Y pin, under the plain name that scripts/mux_phase_gates.tcl gives it.
-MUX_PHASE_GATES_OUTPUT := dut.u_clocks_u_core_mux_u_nand_out_u_nand.Y
+MUX_PHASE_GATES_MUX := u_clocks_u_core_mux_u_nand_out_u_nand
+MUX_PHASE_GATES_OUTPUT := dut.$(MUX_PHASE_GATES_MUX).Y
 
-.PHONY: mux-phase-gates mux-phase-gates-case
+# Beside the 6.0 ns row each corner gets two more. The phases around every switch must be as long as
+# the steady ones of the same netlist, and the shortest phase must exceed the largest minimum pulse
+# width of the core tree's sinks. Icarus places every edge on the bench's 1 ps grid and the log
+# rounds to 1 ps, so a phase made by the same arcs may read one step shorter at each end. The
+# switch phases are therefore allowed 2 ps below the steady ones.
+MUX_PHASE_GATES_TOLERANCE_NS := 0.002
+MUX_PHASE_GATES_PERIOD_NS := 12
+MUX_PHASE_GATES_LOG = $(MUX_PHASE_GATES_RUN)/$(1)/mux_phase_$(shell echo $(MUX_PHASE_OFFSETS_NS) | tr ' ' _).log
+
+.PHONY: mux-phase-gates mux-phase-gates-case mux-phase-gates-switch-case
 
 define mux_phase_gates_need
 	@case "$(origin DB)" in "command line"|environment*) ;; \
@@ -104,6 +114,7 @@ endef
 $(MUX_PHASE_GATES_RUN)/%.sdf: $(DB) $(SPEF) $(SPEF_FAST) scripts/mux_phase_gates.tcl
 	@mkdir -p $(@D)
 	@MUX_PHASE_DB=$(DB) MUX_PHASE_SPEF=$(MUX_PHASE_GATES_SPEF_$*) MUX_PHASE_CORNER=$* MUX_PHASE_SDF=$@ \
+	  MUX_PHASE_OUTPUT=$(MUX_PHASE_GATES_MUX)/Y MUX_PHASE_PULSE_WIDTH=$(@D)/$*.pulse \
 	  MUX_PHASE_NETLIST=$(if $(filter ss,$*),$(@D)/netlist.v) $(MUX_PHASE_GATES_OPENROAD) scripts/mux_phase_gates.tcl \
 	  > $(@D)/sdf_$*.log 2>&1; status=$$?; grep "^mux-phase-gates:" $(@D)/sdf_$*.log; \
 	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then \
@@ -113,24 +124,40 @@ $(MUX_PHASE_GATES_RUN)/netlist.v: $(MUX_PHASE_GATES_RUN)/ss.sdf
 	@test -s $@ || (echo "mux-phase-gates: FAIL no netlist $@"; exit 1)
 	@touch $@
 
+$(MUX_PHASE_GATES_RUN)/%.pulse: $(MUX_PHASE_GATES_RUN)/%.sdf
+	@test -s $@ || (echo "mux-phase-gates: FAIL no pulse widths $@"; exit 1)
+	@touch $@
+
 # Icarus takes the specify paths and wire delays, and warns that it skips the timing checks.
 $(MUX_PHASE_GATES_RUN)/%.vvp: $(MUX_PHASE_BENCH) $(MUX_PHASE_GATES_RUN)/netlist.v $(SIM_SRAM_MODELS) $(SIM_TIMING_MODELS)
 	iverilog -g2012 -gno-assertions -gspecify -ginterconnect -T$(MUX_PHASE_GATES_DELAYS_$*) -DMUX_PHASE_SDF \
 	  -DMUX_PHASE_OUTPUT=$(MUX_PHASE_GATES_OUTPUT) -s phb_mux_phase_tb -o $@ $^ > $(@D)/build_$*.log 2>&1 \
 	  || (grep -v "Timing checks are not supported" $(@D)/build_$*.log | tail -20; rm -f $@; exit 1)
 
+# judgement of one corner's switch and pulse-width rows: corner, log
+mux_phase_gates_judge = tclsh scripts/mux_phase_gates.tcl judge $(1) $(2) $(MUX_PHASE_GATES_RUN)/$(1).pulse \
+  $(MUX_PHASE_GATES_TOLERANCE_NS) $(MUX_PHASE_GATES_PERIOD_NS)
+
+# A log left from an earlier run is removed first, so that the rows never judge it.
 mux-phase-gates:
 	$(mux_phase_gates_need)
 	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	  $(foreach corner,$(MUX_PHASE_GATES_CORNERS),$(MUX_PHASE_GATES_RUN)/$(corner).sdf $(MUX_PHASE_GATES_RUN)/$(corner).vvp)
-	@for corner in $(MUX_PHASE_GATES_CORNERS); do \
-	  tclsh scripts/mux_phase.tcl -sdf $(MUX_PHASE_GATES_RUN)/$$corner.sdf $(MUX_PHASE_GATES_RUN)/$$corner.vvp \
-	    $(MUX_PHASE_GATES_RUN)/$$corner $(MUX_PHASE_LIMIT_NS) $(MUX_PHASE_GATES_TIMEOUT_S) $(MUX_PHASE_OFFSETS_NS) \
-	    > $(MUX_PHASE_GATES_RUN)/$$corner.txt 2>&1 & \
+	  $(foreach corner,$(MUX_PHASE_GATES_CORNERS),$(MUX_PHASE_GATES_RUN)/$(corner).sdf $(MUX_PHASE_GATES_RUN)/$(corner).pulse \
+	    $(MUX_PHASE_GATES_RUN)/$(corner).vvp)
+	@$(foreach corner,$(MUX_PHASE_GATES_CORNERS),rm -f $(call MUX_PHASE_GATES_LOG,$(corner));) \
+	for corner in $(MUX_PHASE_GATES_CORNERS); do \
+	  ( tclsh scripts/mux_phase.tcl -sdf $(MUX_PHASE_GATES_RUN)/$$corner.sdf $(MUX_PHASE_GATES_RUN)/$$corner.vvp \
+	      $(MUX_PHASE_GATES_RUN)/$$corner $(MUX_PHASE_LIMIT_NS) $(MUX_PHASE_GATES_TIMEOUT_S) $(MUX_PHASE_OFFSETS_NS) \
+	      > $(MUX_PHASE_GATES_RUN)/$$corner.txt 2>&1; \
+	    $(call mux_phase_gates_judge,$$corner,$(call MUX_PHASE_GATES_LOG,$$corner)) $(MUX_PHASE_OFFSETS_NS) \
+	      >> $(MUX_PHASE_GATES_RUN)/$$corner.txt 2>&1 ) & \
 	done; wait
 	@status=0; for corner in $(MUX_PHASE_GATES_CORNERS); do \
 	  echo "mux-phase-gates: $$corner corner"; cat $(MUX_PHASE_GATES_RUN)/$$corner.txt; \
-	  tail -1 $(MUX_PHASE_GATES_RUN)/$$corner.txt | grep -q "^mux-phase: PASS" || status=1; \
+	  grep -q "^mux-phase: PASS" $(MUX_PHASE_GATES_RUN)/$$corner.txt || status=1; \
+	  for row in switch pulse-width; do \
+	    grep -q "^mux-phase-gates: $$row $$corner PASS " $(MUX_PHASE_GATES_RUN)/$$corner.txt || status=1; \
+	  done; \
 	done; exit $$status
 
 # The case annotates the ss netlist with an SDF that keeps the database's escaped names, as
@@ -145,3 +172,29 @@ mux-phase-gates-case:
 	  status=$$?; cat $(MUX_PHASE_GATES_RUN)/case.txt; \
 	  test $$status -eq 1 && grep -q "lines of SDF annotation problems" $(MUX_PHASE_GATES_RUN)/case.txt \
 	    && grep -q "so the SDF was not applied" $(MUX_PHASE_GATES_RUN)/case.txt
+
+# The switch case sets the clock-to-output of dfi_fast's enable flop to 8 ns in a copy of the ss
+# SDF. The enable then reaches the NAND while dfi_fast is high, which cuts the last fast high phase
+# before a switch to slow and the first one after reset or a switch to fast, and leaves the steady
+# phases as they are. The switch row must fail on a high phase.
+MUX_PHASE_GATES_SWITCH_CASE := tests/cases/mux_phase_gates_late_fast_enable.sdf
+MUX_PHASE_GATES_SWITCH_DIR = $(MUX_PHASE_GATES_RUN)/switch_case
+MUX_PHASE_GATES_SWITCH_OFFSET_NS := 9
+
+mux-phase-gates-switch-case:
+	$(mux_phase_gates_need)
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MUX_PHASE_GATES_RUN)/ss.sdf \
+	  $(MUX_PHASE_GATES_RUN)/ss.pulse $(MUX_PHASE_GATES_RUN)/ss.vvp
+	@tail -1 $(MUX_PHASE_GATES_RUN)/ss.sdf | grep -qx ')' \
+	  || (echo "mux-phase-gates: FAIL $(MUX_PHASE_GATES_RUN)/ss.sdf does not end its DELAYFILE on the last line"; exit 1)
+	@rm -rf $(MUX_PHASE_GATES_SWITCH_DIR) && mkdir -p $(MUX_PHASE_GATES_SWITCH_DIR)
+	@sed '$$d' $(MUX_PHASE_GATES_RUN)/ss.sdf > $(MUX_PHASE_GATES_SWITCH_DIR)/ss.sdf
+	@sed -n '/^ (CELL/,$$p' $(MUX_PHASE_GATES_SWITCH_CASE) >> $(MUX_PHASE_GATES_SWITCH_DIR)/ss.sdf
+	@tclsh scripts/mux_phase.tcl -sdf $(MUX_PHASE_GATES_SWITCH_DIR)/ss.sdf $(MUX_PHASE_GATES_RUN)/ss.vvp \
+	  $(MUX_PHASE_GATES_SWITCH_DIR) $(MUX_PHASE_LIMIT_NS) $(MUX_PHASE_GATES_TIMEOUT_S) $(MUX_PHASE_GATES_SWITCH_OFFSET_NS) \
+	  > $(MUX_PHASE_GATES_SWITCH_DIR)/result.txt 2>&1; \
+	  $(call mux_phase_gates_judge,ss,$(MUX_PHASE_GATES_SWITCH_DIR)/mux_phase_$(MUX_PHASE_GATES_SWITCH_OFFSET_NS).log) \
+	    $(MUX_PHASE_GATES_SWITCH_OFFSET_NS) >> $(MUX_PHASE_GATES_SWITCH_DIR)/result.txt 2>&1; \
+	  status=$$?; cat $(MUX_PHASE_GATES_SWITCH_DIR)/result.txt; \
+	  test $$status -eq 1 && grep -q "^mux-phase-gates: switch ss FAIL high phase of .* shorter than the steady" \
+	    $(MUX_PHASE_GATES_SWITCH_DIR)/result.txt
