@@ -635,7 +635,7 @@ After the ECO a trim stage swaps hold delay cells on failing fast-mode setup pat
 
 The trim stage then takes four more steps on the same parasitics, before the shift and slow sessions. First, an output buffer that its register reaches only through non-inverting repeaters is moved onto the register's own net when the register stands within 100 um of it and a repeater of the chain more than 100 um away, and a repeater left without loads is removed: in run r11_closure the four failing DFI outputs (dfi_wrdata_p0[30] worst, -0.496 ns at ss) came from registers beside their ports whose Q also feeds the core, and repair had put the output buffer at the end of three buf_16 repeaters that ran about 700 um into the core and back, 2.1 ns after the register's clock pin. A chain from a driver farther away (the scan outputs) is a wire's repeaters, and a chain whose repeaters all stand near the output buffer shields the port from the register's other loads; both stay (in run r12_closure, which moved every output buffer behind a near register, u_dfi.wrdata_q[21] then drove loads 600 um away and its output buffer at 1.07 ns of slew). Second, each combinational cell of drive 4 or less on the worst path of an endpoint with under 0.1 ns of setup at ss takes the next larger size of its family, when that gains the endpoint at least 5 ps and leaves hold through the cell at 0.07 ns or more at tt and ff; no cell or net is added, since a new net has no parasitics in this session, and repair_timing's own sizing stops in this session with a segmentation fault in the global router's callback. Third, a net that breaks a limit and is driven by an input port, an SRAM output or a standard cell whose own output breaks the limit gets a buffer beside its driver that takes every load (buf_16 at a port, whose buffer drives the split buffers of the whole net, buf_4 at an SRAM pin, buf_8 at a standard cell): repair_design leaves the first two (scan_mode is under case analysis in every mode, and a macro pin is not resized), and in run r11_closure an inv_1 drove u_clocks.u_hb_mux.functional at 1.10 ns. A weak driver whose paths have under 0.2 ns of setup at ss, or of hold at tt and ff, keeps its net, since the buffer makes its paths faster at ff (in run r12_closure a buf_8 behind u_rret_fifo.storage[3][43] left a scan link 0.004 ns short of hold at ff). Fourth, that buffer's net and every other net over a limit have their loads split at medians as in the ECO. The limits are taken with margins, 0.9 ns of slew and 90% of the SRAM output's 27.56 fF, because the nets that this stage adds or routes anew read here on the ECO's parasitics: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns at ss, among them nets that the trim stage had split, and one SRAM output's net at 28.66 fF, which had read under the limit here. The new and resized cells are legalized with every other cell locked, and the changed nets are routed with up to four diode rounds (run r12_closure left one net on met4 over the ratio after two).
 
-A sizing stage follows the trim stage and reads the trimmed route's own parasitics. The trim stage sizes on the ECO's parasitics, and after its route run r13_release's sign-off read u_pb.u_stream.stream_index[3] 0.016 ns short of setup at ss. The sizing stage takes the trim stage's second step again, with 0.05 ns of margin: the margin covers only the route of the resized cells' nets, which is all that changes after it. The resized cells are legalized with every other cell locked, their nets are routed again with up to four diode rounds, and the GDS is written from its database. In run r14_release it sized four cells, one of them a nor2_2 to nor2_4 on stream_index[3] (-0.016 to +0.070 ns), and sign-off read +0.024 ns as the worst fast-mode setup at ss.
+A sizing stage follows the trim stage and reads the trimmed route's own parasitics. The trim stage sizes on the ECO's parasitics, and after its route run r13_release's sign-off read u_pb.u_stream.stream_index[3] 0.016 ns short of setup at ss. The sizing stage takes the trim stage's second step again, with 0.05 ns of margin: the margin covers only the route of the resized cells' nets, which is all that changes after it. The resized cells are legalized with every other cell locked, their nets are routed again with up to four diode rounds, and the GDS is written from its database. In run r14_release it sized four cells, one of them a nor2_2 to nor2_4 on stream_index[3] (-0.016 to +0.070 ns), and sign-off read +0.024 ns as the worst fast-mode setup at ss. The sizing stage also takes the slew of every net back under 0.97 ns at ss. Once each corner was timed on its own, the ECO's repair_design brought slews up to the 1.0 ns limit rather than under it (2,268 pins between 0.9 and 1.0 ns at ss), and the later routes pushed 17 of them to 1.00 to 1.03 ns, which sign-off failed. The driver of each net with a pin over 0.97 ns on the trimmed route takes the next larger size of its family while hold through it stays at 0.07 ns or more at tt and ff. Every net of a resized cell is routed again, and in a trial a rerouted scan link went from under 0.97 ns to 1.03 ns, so each such net that already reads over 0.90 ns has its own driver sized up in turn. A resized register's clock leaf net is routed again with the rest. The trim stage's own slew limit of 0.9 ns, set after the constraints are read, no longer takes effect with a mode for each corner, and the ECO still repairs to the limit itself; both are left as they are.
 
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 

@@ -159,6 +159,127 @@ foreach name $ends {
 }
 puts "Cells sized up for setup: [dict size $resized] ($size_tries tries)"
 
+# slew
+# The ECO repairs slew up to the limit on its own parasitics, and the routes after it
+# move some of those nets just past it: with every corner timed on its own, 17 pins ended
+# between 1.00 and 1.03 ns at ss (run r15_release's first build). The driver of each net
+# with a pin over size_slew_limit on the trimmed route takes the next larger size of its
+# family while hold through it stays at size_hold_margin at tt and ff. Every net of a
+# resized cell is routed again, and a rerouted scan link went from under 0.97 to 1.03 ns
+# in a trial, so each such net that already reads over size_slew_headroom has its own
+# driver sized up in turn. Clock nets are left to the tree.
+set size_slew_limit 0.97
+set size_slew_headroom 0.90
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc slew_nets {limit} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$db_pin getNet]
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+set over [slew_nets $size_slew_limit]
+set queue {}
+dict for {name net} $over {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    puts "Slew on $name: no cell driver"
+    continue
+  }
+  lappend queue [$driver getInst]
+}
+set tried {}
+set slew_resized {}
+while {[llength $queue] > 0 && [dict size $tried] < 400} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set name [$inst getName]
+  if {[dict exists $tried $name]} {
+    continue
+  }
+  dict set tried $name 1
+  set strong [[$inst getMaster] getName]
+  set larger [larger_master $strong]
+  if {[$inst isBlock] || [$inst isDoNotTouch] || $larger eq "" ||
+      [regexp {sdlclkp|conb|tap|fill|decap|diode|clkbuf|clkinv} $strong]} {
+    puts "Slew driver $name ($strong) left: no larger size"
+    continue
+  }
+  set origin [$inst getLocation]
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  $inst setLocation {*}$origin
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set hold [hold_through $output]
+  if {$hold ne "INF" && $hold < $size_hold_margin} {
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+    $inst setLocation {*}$origin
+    puts [format "Slew driver %s (%s) left: hold %.3f ns" $name $strong $hold]
+    continue
+  }
+  dict set slew_resized $name $inst
+  puts [format "Slew driver %s: %s to %s" $name [regsub {sky130_fd_sc_hd__} $strong {}] \
+          [regsub {sky130_fd_sc_hd__} $larger {}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set slew [net_slew $net]
+    if {$slew <= $size_slew_headroom} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver getInst] eq $inst} {
+      puts [format "Slew on %s: %.3f ns after %s, routed again" [$net getName] $slew $name]
+      continue
+    }
+    lappend queue [$driver getInst]
+  }
+}
+dict for {name inst} $slew_resized {
+  if {![dict exists $resized $name]} {
+    dict set resized $name $inst
+  }
+}
+puts "Nets over [format %.2f $size_slew_limit] ns of slew: [dict size $over] before,\
+  [dict size [slew_nets $size_slew_limit]] after; drivers sized up: [dict size $slew_resized]"
+
 # A larger cell may overlap its neighbours or the fill; the fill comes out (the route
 # places it again), and only the resized cells may move, so the routed wires of every
 # other cell stay valid.
