@@ -65,3 +65,24 @@ congestion-map-case: scripts/congestion_map.py tests/cases/congestion_guide_no_s
 	  PNG=$(MAP_DIR)/case.png > $(MAP_DIR)/case.log 2>&1; status=$$?; \
 	grep "^congestion-map:" $(MAP_DIR)/case.log; \
 	test $$status -ne 0 && grep -q "^congestion-map: FAIL no rectangle on met1 to met4" $(MAP_DIR)/case.log
+
+# core clock tree: make clock-picture DB=build/flow/final.odb PNG=runs/NAME_clock.png
+CLOCK_PICTURE_DIR ?= $(BUILD)/clock_picture
+CLOCK_ROOT ?= u_clocks.u_core_mux.u_nand_out.u_nand/Y
+CLOCK_PORTS ?= dfi_fast dfi_slow
+
+.PHONY: clock-picture
+
+clock-picture: scripts/clock_picture.tcl scripts/clock_picture.py scripts/heat_picture.py
+	@test -s "$(DB)" || (echo "clock-picture: FAIL no database DB=$(DB)"; exit 1)
+	@test -n "$(PNG)" || (echo "clock-picture: FAIL no PNG file named"; exit 1)
+	@mkdir -p $(CLOCK_PICTURE_DIR) $(dir $(PNG))
+	@rm -f $(PNG) 2> /dev/null || true
+	@CLOCK_PICTURE_DB=$(DB) CLOCK_PICTURE_ROOT=$(CLOCK_ROOT) CLOCK_PICTURE_PORTS="$(CLOCK_PORTS)" \
+	  CLOCK_PICTURE_GEOMETRY=$(CLOCK_PICTURE_DIR)/geometry.txt $(MAP_OPENROAD) scripts/clock_picture.tcl \
+	  > $(CLOCK_PICTURE_DIR)/geometry.log 2>&1; status=$$?; \
+	grep -E "^(clock-picture:|Error|\[ERROR)" $(CLOCK_PICTURE_DIR)/geometry.log; \
+	test $$status -eq 0 && grep -q "^clock-picture: geometry written" $(CLOCK_PICTURE_DIR)/geometry.log \
+	  || (echo "clock-picture: FAIL geometry not written, see $(CLOCK_PICTURE_DIR)/geometry.log"; exit 1)
+	@$(MAP_PYTHON) scripts/clock_picture.py $(CLOCK_PICTURE_DIR)/geometry.txt $(PNG)
+	@test -f $(PNG) && test -s $(PNG) || (echo "clock-picture: FAIL $(PNG) not written"; exit 1)
