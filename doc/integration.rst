@@ -7,9 +7,9 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r14_release (release 1.1, built by ``make signoff``), and the figures marked r04_signoff
+r15_release (release 1.2, built by ``make signoff``), and the figures marked r04_signoff
 from the same target on run r04_signoff. The layout passes sign-off (SIGNOFF PASS, see
-the README and runs/r14_release.rst); the core tree's insertion and skew and the mux
+the README and runs/r15_release.rst); the core tree's insertion and skew and the mux
 phase on the routed netlist miss the specification's targets (rows in signoff/pending),
 while every port budget, which counts the insertion inside the block, is met. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
 r08_closure its leaves split where a register lies far from its buffer.
@@ -133,8 +133,8 @@ below assumes that the parent feeds every strap on met5.
      - 64 on met5
      - the same, from y = 31.84 to 1,745.44 um, so VSS and VDD alternate every 13.60 um
 
-The block's own static drop, fed at these pins, was 0.157% on VDD (2.82 mV) and 0.175% on
-VSS (3.14 mV) in run r14_release (sign-off's ir check, with the SRAM power estimates
+The block's own static drop, fed at these pins, was 0.156% on VDD and 0.176% on
+VSS in run r15_release (sign-off's ir check, with the SRAM power estimates
 below; 0.031% in run r04_signoff with the denser met4 straps of that grid). The parent's
 drop adds to it.
 
@@ -170,7 +170,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r14_release figures (release 1.1). They run from the rising edge at
+The insertion delays below are run r15_release figures (release 1.2). They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -188,33 +188,33 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.848 to 4.361
-     - 1.552 to 2.408
-     - 1.000 to 1.542
+     - 2.842 to 4.384
+     - 1.549 to 2.424
+     - 0.998 to 1.550
    * - slow
      - core
      - dfi_slow
-     - 2.862 to 4.379
-     - 1.561 to 2.418
-     - 1.010 to 1.552
+     - 2.859 to 4.405
+     - 1.559 to 2.435
+     - 1.009 to 1.561
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 2.107 to 2.530
-     - 1.143 to 1.387
-     - 0.756 to 0.916
+     - 2.104 to 2.524
+     - 1.141 to 1.384
+     - 0.755 to 0.914
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 3.032 to 3.640
-     - 1.643 to 1.978
-     - 1.067 to 1.283
+     - 3.027 to 3.651
+     - 1.641 to 1.990
+     - 1.066 to 1.293
    * - shift
      - scan_ck
      - scan_ck
-     - 3.168 to 5.402
-     - 1.717 to 2.985
-     - 1.119 to 1.911
+     - 3.087 to 5.045
+     - 1.686 to 2.811
+     - 1.099 to 1.810
 
 The latest core sinks are prefetch tag registers far from the mux (u_pb.u_tags.line_tag[2][190]),
 and the earliest u_dram_ctl.drain_complete; the mux flops sit behind a clock buffer at
@@ -311,11 +311,11 @@ is given two core cycles for this reason (Pollucite-HBB specification, section U
 pipeline).
 
 The macro views carry no power either. The power and IR drop figures take 6 mW for each
-512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r14_release
-the sign-off run gives 109.4 mW on the workload (fast mode, tt) with these estimates in
+512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r15_release
+the sign-off run gives 109.2 mW on the workload (fast mode, tt) with these estimates in
 it (in run r04_signoff they made 41.9 mW of 107.0 mW; their share was not read again for
 this run), and the project's idle check
-gives 3.490 mW idle against 67.370 mW of sustained read (5.2%) for the standard cells
+gives 3.335 mW idle against 67.190 mW of sustained read (5.0%) for the standard cells
 alone, at tt.
 
 What is not timed

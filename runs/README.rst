@@ -152,7 +152,16 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - clean; LVS clean
      - count not read, 604,437
+   * - r15_release
+     - 4f32d0e (frozen)
+     - ``make signoff`` as one command from a clean clone of 53a4d0d (ECO, trim, sizing and final stages with one SDC mode a corner; sizing stage's slew step): SIGNOFF PASS, 30 passed; release 1.2. Own checks: clock-tree and the 6.0 ns row of mux-phase-gates fail, every other passes
+     - +0.057 (outputs +0.214) / +0.335
+     - 0 / 0
+     - +0.030
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - 65,253 placed (sign-off), 588,820
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes.
