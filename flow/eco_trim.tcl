@@ -380,14 +380,15 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-# Margins
+# SRAM output margin
 # The nets that this stage adds or routes anew read here on the ECO's parasitics, not on
-# their own: in run r11_closure's sign-off 27 pins ended between 1.00 and 1.10 ns of slew at
-# ss, among them nets that this stage had split, and one SRAM output's net at 28.66 fF against
-# 27.56 fF, which read under the limit here. So a net is taken when a pin's slew passes
-# 0.9 ns, or when an SRAM output's net carries more than 90% of the macro's limit.
-set slew_limit 0.9
-set_max_transition $slew_limit [current_design]
+# their own: in run r11_closure's sign-off one SRAM output's net ended at 28.66 fF against
+# the macro's 27.56 fF, which read under the limit here. So an SRAM output's net is taken
+# when it carries more than 90% of the macro's limit. Slew is taken at the SDC's 1.0 ns
+# limit, and the sizing stage (flow/eco_size.tcl) brings every net under 0.97 ns on the
+# trimmed route. A tighter set_max_transition here would reach fast mode only, because
+# after read_corner_constraints set_mode no longer changes the mode that commands act on.
+# In run r15_release a 0.9 ns limit set here took no net that 1.0 ns at ss did not.
 set sram_cap_limit INF
 foreach sram $srams {
   set handle [open $kit_copy/${sram}_TT_1p8V_25C.lib]
@@ -402,26 +403,18 @@ if {$sram_cap_limit eq "INF"} {
   error "no output capacitance limit in the SRAM views"
 }
 set sram_cap_limit [expr {0.9 * $sram_cap_limit}]
-puts [format "Trim limits: slew %.2f ns, SRAM output nets %.2f fF" $slew_limit [expr {$sram_cap_limit * 1e15}]]
+puts [format "Trim limit on SRAM output nets: %.2f fF" [expr {$sram_cap_limit * 1e15}]]
 # Nets over a limit; each maps to the database net, and ::flagged_pins holds every pin
 # over a limit.
 proc violating_nets {} {
   set names {}
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match name limit value]
-        && $value > $::slew_limit} {
-      dict set names $name 1
-    }
-  }
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
-      dict set names $name 1
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match name]} {
+        dict set names $name 1
+      }
     }
   }
   set scene [sta::find_scene slow]
