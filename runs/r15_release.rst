@@ -340,9 +340,85 @@ Routed core tree: before and after
 The tree itself was not rebuilt (the budget finds no floorplan that reaches 3.5 ns), so
 the routed tree differs from run r14_release's only by the ECO's work on other nets and
 by the clock leaf nets of registers that the sizing stage resized and routed again:
-0.023 ns later at the latest sink. Cell area fell by 15,617 um2 (2.6%). The ECO's rounds,
-timing one corner a mode, added no delay cell where run r14_release's added 20, but the
-difference was not traced cell by cell.
+0.023 ns later at the latest sink. Cell area fell by 15,617 um2 (2.6%), traced below.
+
+Cell area against run r14_release
+---------------------------------
+
+We counted the cells of both final databases, and of every stage output from the route
+on, through OpenROAD's database API with a script that is not part of the repository. A cell
+counts unless its master is an SRAM macro, a tap (tapvpwrvgnd_1) or a fill cell (fill_1
+to fill_8), and its area is its master's width times height in the LEF. That leaves the
+core cells and the antenna diodes (diode_2), and neither database holds a decap cell. The
+count gives 604,437.2 um2 in 66,380 cells for run r14_release and 588,819.7 um2 in 65,253
+cells for this run, which are sign-off's figures. The two routed databases (5_route.odb)
+are identical byte for byte, so the whole difference comes from the ECO, trim and sizing
+stages. Taken stage by stage, the gap widens by 545.5 um2 in the first ECO round,
+563.0 um2 in the second and 14,878.0 um2 in the trim stage, and the sizing stage takes
+back 369.1 um2.
+
+The trim stage is the cause. In run r14_release it placed 470 buffers at drivers and 593
+split buffers (1,063 cells and 15,807.7 um2, 1,040 of them buf_8), and in this run 42
+and 43 (85 cells, 1,123.6 um2). The stage takes every net over its own slew limit of 0.9
+ns. Since the trim stage reads one corner a mode, that limit is set after the
+constraints and reaches fast mode (ff) only, and the ss scene keeps the constraints' 1.0
+ns. We read both ECO outputs (6_eco.odb on their own parasitics) both ways. With the
+three corners in one mode, as release 1.1's trim stage read them, 514 nets of run
+r14_release and 506 of this run are over 0.9 ns. With one corner a mode and the limit
+set as the trim stage sets it, 22 and 27 are. Of run r14_release's 470 driver buffers,
+446 sit on nets of the first list and the other 24 on SRAM outputs over 24.80 fF, which
+both runs buffer. The two ECO outputs were therefore alike, and in this run the nets
+between 0.9 and 1.0 ns went on to the sizing stage, which sized 105 cells (+291.5 um2,
+103 of them drivers of nets over 0.97 ns) and placed 36 diodes (+90.1 um2). Sign-off
+reads the worst slew at 0.964 ns.
+
+The ECO rounds account for the remaining 1,108.6 um2. Run r14_release's hold repair,
+which read the DFI read-data inputs short of hold with the corners mixed, added 76 delay
+cells where this run added 4, and the second round then placed 34 fewer diodes in this
+run. The fill grew by the same 15,617.5 um2, and the taps and macros did not change. We
+did not build the trim stage with its 0.9 ns limit in the ss scene, so what that limit
+would cost in area on this run is not measured, and the slew counts above are the flow's
+view of the ECO's parasitics, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (final database)
+     - r14_release (um2)
+     - r15_release (um2)
+     - Difference (um2)
+   * - Buffers (buf, bufinv)
+     - 122,449.9
+     - 107,565.7
+     - -14,884.3
+   * - Delay cells (dlygate, dlymetal, clkdlybuf)
+     - 6,892.9
+     - 6,149.6
+     - -743.2
+   * - Antenna diodes
+     - 51,772.2
+     - 51,594.5
+     - -177.7
+   * - Clock buffers (clkbuf)
+     - 26,431.6
+     - 26,404.1
+     - -27.5
+   * - Inverters and clock inverters
+     - 11,974.0
+     - 11,971.5
+     - -2.5
+   * - Flip-flops
+     - 264,927.8
+     - 264,984.1
+     - +56.3
+   * - Other logic, clock gates and ties
+     - 119,988.8
+     - 120,150.2
+     - +161.4
+   * - Total
+     - 604,437.2
+     - 588,819.7
+     - -15,617.5
 
 runs/r15_clock.png (``make clock-picture``) shows the core tree's nets by branch on the
 release's final database, with the mux and the far sinks; runs/r15_release.png is the
@@ -360,8 +436,10 @@ What failed or went unchecked
 * The stages before the ECO (the tree stage's mode repair and the repair on the global
   route) and the ECO's routing sessions still read the three corners into one SDC mode.
 * The trim stage's own slew limit of 0.9 ns no longer takes effect with a mode for each
-  corner (it is set after the constraints are read), and the ECO repairs to the 1.0 ns
-  limit; the sizing stage's slew step covers it in this run (worst 0.964 ns at ss).
+  corner (it is set after the constraints are read and reaches fast mode only), and the
+  ECO repairs to the 1.0 ns limit; the sizing stage's slew step covers it in this run
+  (worst 0.964 ns at ss). The limit was removed after this run (commit a15356e), and the
+  first trim session then wrote a database identical byte for byte to this run's.
 * The sizing stage routes again the clock leaf nets of the registers that it resizes; their
   effect on the tree was read only through ``make clock-tree`` (+0.023 ns at the latest
   sink), not net by net.
