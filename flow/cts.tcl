@@ -3,13 +3,25 @@
 set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/libraries.tcl
+if {$corner_modes} {
+  source flow/corner_modes.tcl
+} else {
+  source flow/libraries.tcl
+}
 read_db $flow_dir/3_2_detail.odb
-source flow/cell_setup.tcl
 set constraints {constraints/fast.sdc flow/scan_free.sdc}
-read_constraints $constraints
+if {$corner_modes} {
+  read_corner_constraints $constraints
+  source flow/cell_setup.tcl
+} else {
+  source flow/cell_setup.tcl
+  read_constraints $constraints
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$tree_style eq "inverting"} {
+  source flow/cts_inverting.tcl
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,7 +151,11 @@ proc driver {net} {
 }
 
 proc is_tree_buffer {inst} {
-  return [expr {$inst ne "" && [string match *__clk*buf* [[$inst getMaster] getName]]}]
+  if {$inst eq ""} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *__clk*buf* $master] || ($::tree_style eq "inverting" && [string match *__clkinv_* $master])}]
 }
 
 # The net at the top of a chain of tree buffers.
@@ -227,7 +243,9 @@ foreach gate $gates {
 # same number of cells between the mux and its registers. The tree builder makes only the
 # ring_ck tree.
 set top_buffer sky130_fd_sc_hd__clkbuf_16
-set gate_stand_in sky130_fd_sc_hd__sdlclkp_4
+if {![info exists gate_stand_in]} {
+  set gate_stand_in sky130_fd_sc_hd__sdlclkp_4
+}
 set leaf_sinks 20
 set leaf_span [expr {int(180.0 * $dbu)}]
 set sub_leaves 4
@@ -447,7 +465,7 @@ foreach iterm [$scan_port_net getITerms] {
     set scan_buffer [$iterm getInst]
   }
 }
-if {$scan_buffer eq "" || ![string match *__buf_* [[$scan_buffer getMaster] getName]]} {
+if {$scan_buffer eq "" || ![regexp {__(clk)?buf_} [[$scan_buffer getMaster] getName]]} {
   error "scan_ck has no port buffer"
 }
 $scan_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -477,6 +495,21 @@ set branches {
   hb_always u_clocks.u_hb_mux.u_nand_out.u_nand Y 1
   hb_fe u_clocks.u_hb_gate.u_icg GCLK 0
 }
+if {$tree_style eq "inverting"} {
+  set clock_runs {}
+  foreach {name cell pin stand_in} $branches {
+    set root [[$block findInst $cell] findITerm $pin]
+    dict lappend clock_runs [lindex [split $name _] 0] [$root getNet] [lrange [point_of $root] 0 1]
+  }
+  set longest {}
+  set targets {}
+  dict for {clock runs} $clock_runs {
+    dict set longest $clock [longest_run $runs]
+    dict set targets $clock [run_target $runs]
+    puts [format "Clock %s: longest run %.0f um, %.3f ns from the root gates to the taps" $clock \
+      [dict get $longest $clock] [dict get $targets $clock]]
+  }
+}
 set branch_nets {}
 set branch_of {}
 foreach {name cell pin stand_in} $branches {
@@ -488,7 +521,12 @@ foreach {name cell pin stand_in} $branches {
   lappend branch_nets [$net getName]
   dict set branch_of [$net getName] $name
   set root_point [lrange [point_of [$inst findITerm $pin]] 0 1]
-  build_top_levels $net $name $root_point [expr {$stand_in ? $gate_stand_in : ""}]
+  if {$tree_style eq "inverting"} {
+    build_inverting_levels $net $name $root_point [expr {$stand_in ? $gate_stand_in : ""}] \
+      [dict get $longest [lindex [split $name _] 0]] [dict get $targets [lindex [split $name _] 0]]
+  } else {
+    build_top_levels $net $name $root_point [expr {$stand_in ? $gate_stand_in : ""}]
+  }
 }
 detailed_placement
 check_placement -verbose
@@ -513,55 +551,59 @@ clock_tree_synthesis -clk_nets $other_nets \
 
 # SRAM gates
 # The gates of one branch share a root buffer of their own beside the branch's gate.
-set sram_roots {}
-foreach {iterm net} $held {
-  set inst [$iterm getInst]
-  set branch [dict get $branch_of [$net getName]]
-  if {![dict exists $sram_roots $branch]} {
-    set gate [[$block findInst ${branch}_top_0_0] findITerm A]
-    dict set sram_roots $branch [add_buffer $top_buffer ${branch}_top_0_sram [$gate getNet] \
-      [lrange [point_of $gate] 0 1]]
-  }
-  set pins {}
-  foreach macro_pin [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$macro_pin getIoType] eq "INPUT"} {
-      lappend pins [list $macro_pin [[$macro_pin getBBox] xCenter] [[$macro_pin getBBox] yCenter]]
+if {$tree_style eq "inverting"} {
+  build_inverting_sram_runs $held $branch_of
+} else {
+  set sram_roots {}
+  foreach {iterm net} $held {
+    set inst [$iterm getInst]
+    set branch [dict get $branch_of [$net getName]]
+    if {![dict exists $sram_roots $branch]} {
+      set gate [[$block findInst ${branch}_top_0_0] findITerm A]
+      dict set sram_roots $branch [add_buffer $top_buffer ${branch}_top_0_sram [$gate getNet] \
+        [lrange [point_of $gate] 0 1]]
     }
-  }
-  $inst setLocation {*}[centroid $pins]
-
-  # A gate that clocks two macros stands midway between their pins, 370 to 420 um from
-  # each, and its own wire to them held 0.32 pF: run r08_closure read 1.41 ns of slew at
-  # its output and 1.28 ns through it at ss, which put the prefetch SRAM clock pins
-  # last in the core tree (4.56 ns). Such a gate drives one clkbuf_16 beside it for each
-  # macro pin, and has one feed buffer in place of two, so that its macros sit below as
-  # many cells as a gate that clocks one macro at its pin.
-  set spread [expr {[llength $pins] > 1}]
-  if {$spread} {
-    set index 0
-    foreach pin $pins {
-      set macro_pin [lindex $pin 0]
-      set gclk [$macro_pin getNet]
-      $macro_pin disconnect
-      $macro_pin connect [add_buffer $top_buffer [$inst getName]_pin_$index $gclk [centroid $pins]]
-      incr index
+    set pins {}
+    foreach macro_pin [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$macro_pin getIoType] eq "INPUT"} {
+        lappend pins [list $macro_pin [[$macro_pin getBBox] xCenter] [[$macro_pin getBBox] yCenter]]
+      }
     }
-  }
+    $inst setLocation {*}[centroid $pins]
 
-  # Feed buffers, at a third and two thirds of the way from the root to the gate (at
-  # half the way for a gate that clocks two macros), take the places of the group and
-  # sub-group levels.
-  set root_location [[$block findInst ${branch}_top_0_sram] getLocation]
-  set feed [dict get $sram_roots $branch]
-  set feeds [expr {$spread ? 1 : 2}]
-  for {set step 0} {$step < $feeds} {incr step} {
-    set fraction [expr {($step + 1) / double($feeds + 1)}]
-    set point [list [expr {int([lindex $root_location 0] + $fraction * ([lindex [centroid $pins] 0] - [lindex $root_location 0]))}] \
-      [expr {int([lindex $root_location 1] + $fraction * ([lindex [centroid $pins] 1] - [lindex $root_location 1]))}]]
-    set feed [add_buffer $top_buffer [$inst getName]_feed_$step $feed $point]
+    # A gate that clocks two macros stands midway between their pins, 370 to 420 um from
+    # each, and its own wire to them held 0.32 pF: run r08_closure read 1.41 ns of slew at
+    # its output and 1.28 ns through it at ss, which put the prefetch SRAM clock pins
+    # last in the core tree (4.56 ns). Such a gate drives one clkbuf_16 beside it for each
+    # macro pin, and has one feed buffer in place of two, so that its macros sit below as
+    # many cells as a gate that clocks one macro at its pin.
+    set spread [expr {[llength $pins] > 1}]
+    if {$spread} {
+      set index 0
+      foreach pin $pins {
+        set macro_pin [lindex $pin 0]
+        set gclk [$macro_pin getNet]
+        $macro_pin disconnect
+        $macro_pin connect [add_buffer $top_buffer [$inst getName]_pin_$index $gclk [centroid $pins]]
+        incr index
+      }
+    }
+
+    # Feed buffers, at a third and two thirds of the way from the root to the gate (at
+    # half the way for a gate that clocks two macros), take the places of the group and
+    # sub-group levels.
+    set root_location [[$block findInst ${branch}_top_0_sram] getLocation]
+    set feed [dict get $sram_roots $branch]
+    set feeds [expr {$spread ? 1 : 2}]
+    for {set step 0} {$step < $feeds} {incr step} {
+      set fraction [expr {($step + 1) / double($feeds + 1)}]
+      set point [list [expr {int([lindex $root_location 0] + $fraction * ([lindex [centroid $pins] 0] - [lindex $root_location 0]))}] \
+        [expr {int([lindex $root_location 1] + $fraction * ([lindex [centroid $pins] 1] - [lindex $root_location 1]))}]]
+      set feed [add_buffer $top_buffer [$inst getName]_feed_$step $feed $point]
+    }
+    $iterm connect $feed
+    puts "Clock gate [$inst getName] on [$feed getName], [llength $pins] macro clock pins"
   }
-  $iterm connect $feed
-  puts "Clock gate [$inst getName] on [$feed getName], [llength $pins] macro clock pins"
 }
 
 # The builder can leave a buffer outside the core or over an SRAM, next to a port-1
@@ -653,6 +695,12 @@ write_db $flow_dir/4_1_tree.odb
 # constraints with the tree built
 # Port delays that follow the mean clock arrival change once the tree exists, so the
 # constraints are read again before repair.
+# Once the scenes are defined, set_mode no longer changes the mode that commands act on,
+# so a flow with one corner a mode stops here and repairs in sessions of its own.
+if {$corner_modes} {
+  puts "Tree written; repair with one corner a mode runs in a session of its own"
+  exit
+}
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]

@@ -128,7 +128,13 @@ foreach {row setting} $macro_rows {
     if {$x < [$core xMin]} {
       error "the $row macro row does not fit in the core"
     }
-    $macro setOrient $orientation
+    set own_orientation $orientation
+    foreach {own_pattern own} $macro_orientations {
+      if {[string match $own_pattern [$macro getName]]} {
+        set own_orientation $own
+      }
+    }
+    $macro setOrient $own_orientation
     $macro setLocation $x $y
     $macro setPlacementStatus FIRM
     odb::dbBox_create $macro $halo $halo $halo $halo

@@ -50,8 +50,12 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 synth: $(FLOW_DIR)/1_synth.v
 
 # floorplan: outline, macros, pins and taps, then scan flops, then the power grid
-FLOW_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cell_setup.tcl
-export FLOW_DIR
+# LAYOUT_VARIANT names a settings file under flow/variants; the released flow sets none.
+# ORFS reads FLOW_VARIANT as the name of its results folder, so the name differs.
+LAYOUT_VARIANT ?=
+FLOW_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/cell_setup.tcl flow/corner_modes.tcl \
+  $(if $(LAYOUT_VARIANT),flow/variants/$(LAYOUT_VARIANT).tcl)
+export FLOW_DIR LAYOUT_VARIANT
 
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
   $(SDC_FILES) FORCE

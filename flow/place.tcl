@@ -5,7 +5,11 @@ set flow_dir $::env(FLOW_DIR)
 set step $::env(PLACE_STEP)
 source flow/settings.tcl
 source flow/checks.tcl
-source flow/libraries.tcl
+if {$corner_modes} {
+  source flow/corner_modes.tcl
+} else {
+  source flow/libraries.tcl
+}
 
 # Every repair of a net with thousands of loads (scan enable, resets) reduces its whole
 # Steiner tree again, which stalls timing-driven placement. Such a net is split first
@@ -114,8 +118,13 @@ if {$step eq "global"} {
 } else {
   read_db $flow_dir/3_1_global.odb
 }
-source flow/cell_setup.tcl
-read_constraints {constraints/fast.sdc flow/scan_free.sdc}
+if {$corner_modes} {
+  read_corner_constraints {constraints/fast.sdc flow/scan_free.sdc}
+  source flow/cell_setup.tcl
+} else {
+  source flow/cell_setup.tcl
+  read_constraints {constraints/fast.sdc flow/scan_free.sdc}
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # A tie cell that abuts some cells breaks npc.2, so it keeps one site free on either side.
@@ -321,10 +330,85 @@ if {$step eq "global"} {
   set region_top [expr {$channel_top - $margin}]
   set region_width [expr {int($member_area / $west_region_density / (($region_top - $region_bottom) / double($dbu)) * $dbu)}]
   set region_left [expr {[$core xMin] + $margin}]
+  if {$core_register_region} {
+    set region_left [$core xMin]
+    set region_bottom $channel_bottom
+    set region_top $channel_top
+  }
   set region [odb::dbRegion_create $block west_region]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $region_left $region_bottom [expr {$region_left + $region_width}] $region_top
   set group [odb::dbGroup_create $region west_group]
+  # core register region
+  # The core registers leave the west region, which then spans the channel's full height
+  # from the core's west edge,
+  # and the ring_ck registers take the south-west pocket as a region of their own. The
+  # placer keeps every other cell out of a region, so no core register stands west of the
+  # west region's east edge. A blockage next to a region breaks the region's density in
+  # the placer, so none is used.
+  set pocket_group ""
+  if {$core_register_region} {
+    set core_registers {}
+    foreach cell [all_registers -clock core -cells] {
+      dict set core_registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    set kept {}
+    foreach name $members {
+      if {![dict exists $core_registers $name]} {
+        lappend kept $name
+      }
+    }
+    puts "West region: [expr {[llength $members] - [llength $kept]}] core registers left out"
+    if {[llength $kept] == [llength $members]} {
+      error "no core register in the west region"
+    }
+    set members $kept
+
+    set pocket_right [$core xMax]
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
+        set pocket_right [expr {min($pocket_right, [[$inst getBBox] xMin] - int($macro_halo * $dbu))}]
+      }
+    }
+    set pocket_region [odb::dbRegion_create $block pocket_region]
+    $pocket_region setRegionType EXCLUSIVE
+    odb::dbBox_create $pocket_region [$core xMin] [$core yMin] $pocket_right $channel_bottom
+    set pocket_group [odb::dbGroup_create $pocket_region pocket_group]
+    foreach cell [all_registers -clock ring_ck -cells] {
+      $pocket_group addInst [sta::sta_to_db_inst $cell]
+    }
+    puts [format "South-west pocket: %d ring_ck registers, x up to %.1f um" [llength [$pocket_group getInsts]] \
+      [expr {$pocket_right / double($dbu)}]]
+
+    # east strips
+    # The strips between the east macros and the core's east edge, north and south of the
+    # channel, are tiled with fixed decap cells during global placement, since a blockage
+    # would break the regions. Run r16_tree's first placement put prefetch tag registers
+    # in the south strip, 1.85 mm from the mux.
+    set strip_left [$core xMin]
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock]} {
+        set strip_left [expr {max($strip_left, [[$inst getBBox] xMax] + int($macro_halo * $dbu))}]
+      }
+    }
+    set tile [[ord::get_db] findMaster sky130_fd_sc_hd__decap_12]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set left [expr {[$core xMin] + ($strip_left - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+    set closing {}
+    foreach {bottom top} [list [$core yMin] $channel_bottom $channel_top [$core yMax]] {
+      for {set y [expr {[$core yMin] + ($bottom - [$core yMin]) / $row_height * $row_height}]} \
+          {$y + $row_height <= $top} {incr y $row_height} {
+        for {set x $left} {$x + [$tile getWidth] <= [$core xMax]} {incr x [$tile getWidth]} {
+          set cell [odb::dbInst_create $block $tile closed_strip_[llength $closing]]
+          $cell setLocation $x $y
+          $cell setPlacementStatus FIRM
+          lappend closing $cell
+        }
+      }
+    }
+    puts "East strips: [llength $closing] fixed tiles east of x = [expr {$left / double($dbu)}] um"
+  }
   foreach name $members {
     $group addInst [$block findInst $name]
   }
@@ -364,6 +448,16 @@ if {$step eq "global"} {
   }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
+  if {$pocket_group ne ""} {
+    foreach inst [$pocket_group getInsts] {
+      $pocket_group removeInst $inst
+    }
+    odb::dbGroup_destroy $pocket_group
+    odb::dbRegion_destroy $pocket_region
+    foreach cell $closing {
+      odb::dbInst_destroy $cell
+    }
+  }
 
   # port registers
   # Output budgets count from the clock pin, so the tree's insertion delay is spent

@@ -9,7 +9,7 @@ ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 # clock tree and post-tree repair
 # The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
 # each in a session of its own, and a last fast pass repairs what those changed.
-$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_2_detail.odb $(ROUTE_INPUTS) flow/cts.tcl flow/mode_repair.tcl FORCE
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_2_detail.odb $(ROUTE_INPUTS) flow/cts.tcl flow/cts_inverting.tcl flow/mode_repair.tcl FORCE
 	$(input_hash)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
@@ -22,6 +22,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash
 	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_5_fast.log flow/mode_repair.tcl
 
 cts: $(FLOW_DIR)/4_cts.odb
+
+# The tree alone, before repair, for make tree-stage. A flow variant with one corner a mode
+# (flow/variants) stops its tree stage here.
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/cts.hash
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/4_1_cts.log flow/cts.tcl
+
+.PHONY: tree
+tree: $(FLOW_DIR)/4_1_tree.odb
 
 # global routing with repair and antenna layer jumps, then detailed routing, antenna
 # diodes, fill and extraction

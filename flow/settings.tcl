@@ -17,6 +17,8 @@ set macro_rows {
   north {orientation R0 macros {*u_p0.u_macro *u_p1.u_macro *u_w0.u_macro *u_mask.u_macro}}
   south {orientation MX macros {*u_p2.u_macro *u_p3.u_macro *u_w1.u_macro}}
 }
+# A macro listed here takes its own orientation in place of its row's.
+set macro_orientations {}
 set macro_east_inset 60.0
 set macro_spacing 60.0
 set macro_halo 5.0
@@ -76,8 +78,15 @@ set west_region_cones {
 set west_region_density [expr {0.6 * $place_density}]
 # Registers that drive output ports stand this far inside the core's edge.
 set port_register_inset 5.0
+# Core registers may stand in the west region, and placement reads every corner in one mode.
+set core_register_region 0
+set corner_modes 0
 set wide_net_loads 500
 set wide_net_tile 120.0
+
+# clock tree
+# Levels below each root gate: clkbuf_16 buffers as released, or inverters
+set tree_style buffers
 
 # routing
 set signal_layers {met1 met4}
@@ -85,3 +94,10 @@ set clock_layers {met3 met4}
 # Global-route capacity held back for pin access and the detailed router, derived in the
 # plan (Routing). Placement reads the same values.
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+
+# flow variant
+# LAYOUT_VARIANT names a file under flow/variants whose settings replace the ones above.
+# The released flow sets none.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+  source flow/variants/$::env(LAYOUT_VARIANT).tcl
+}
