@@ -528,6 +528,62 @@ The head of the tree, from the port to the root gate's output, takes 1.40 to 1.6
 
 The skew target follows the insertion. The DFI port registers hang from the always-on and scheduler branches, at 3.05 to 3.36 ns for the output registers at the tree stage, and the worst DFI output (dfi_frequency[0], +0.197 ns at ss in run r14_release) loses about 0.105 ns for each 0.1 ns that its register's clock comes later. With the latest sink at 4.36 ns routed, a skew of 0.6 ns would put every DFI register at 3.76 ns or later, up to 0.7 ns later than now, and the DFI inputs, which have no minimum delay, would need more hold delay at ff in the east column, which runs r09_closure and r10_closure found full. Such a tree was not built or timed.
 
+Far-path budget with inverting levels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The budget above costs every level below the root gate as a clkbuf_16, which is two inversions. At ss with 0.3 ns of input slew a clkinv_16 rises in 0.149, 0.228 and 0.374 ns into 0.02, 0.1 and 0.3 pF, a clkinv_8 in 0.163, 0.279 and 0.514 ns, and a clkbuf_16 in 0.323, 0.418 and 0.629 ns. An inverter's input is heavier (clkinv_16 38 fF, clkinv_8 20 fF, clkbuf_16 7.5 fF), so it pays only where the level above drives few cells. ``scripts/tree_budget.py`` therefore also builds the far path from four levels below the root gate: splitters beside the gate, one run driver for each tap beside the splitters, a tap at the centre of its leaves, and leaves of 20 registers. It tries every level as a clkinv_16, clkinv_8, clkinv_4 or clkbuf_16 with an even number of inverting levels, three tap sizes (12 leaves on 800 um, 8 on 600 um, 4 on 300 um) and two, four or eight runs a splitter, and looks each stage up in the kit's ss Liberty at the slew and on the edge that the stage above gives it. The head, from the PHY clock port to the mux output, is costed as before from the trunk to the mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 10 10
+
+   * - Floorplan and levels
+     - Far register (um)
+     - Splitter, run, tap, leaf
+     - Tree stage (ns)
+     - Routed (ns)
+   * - Present (run r15_release), mux at (1,678, 838), best levels
+     - (17, 174), prefetch registers in the south-west pocket
+     - clkinv_4, clkbuf_16, clkinv_16, clkbuf_16
+     - 3.264
+     - 3.564
+   * - Present, every level an inverter
+     - the same
+     - clkinv_8, clkinv_16, clkinv_16, clkinv_4
+     - 3.331
+     - 3.631
+   * - Present, every level a clkbuf_16
+     - the same
+     - clkbuf_16 at every level
+     - 3.546
+     - 3.846
+   * - Core registers east of the hb_ck region, west macros mirrored, mux at (1,831, 920), best levels
+     - (740, 436), the west region's corner
+     - clkinv_8, clkbuf_16, clkinv_16, clkbuf_16
+     - 2.925
+     - 3.225
+   * - The same, levels as built (four splitters a branch)
+     - the same
+     - clkbuf_16, clkbuf_16, clkinv_16, clkinv_8
+     - 2.959
+     - 3.259
+   * - The same, every level an inverter
+     - the same
+     - clkinv_8, clkinv_16, clkinv_16, clkinv_4
+     - 2.997
+     - 3.297
+   * - The same, every level a clkbuf_16
+     - the same
+     - clkbuf_16 at every level
+     - 3.162
+     - 3.462
+
+Inverters win at the tap and the leaf, where a single driver feeds them, and gain 0.2 to 0.3 ns over a tree of clkbuf_16 buffers. At the run driver a clkbuf_16 wins, because the splitter above drives eight of them. On the present floorplan no choice of levels reaches 3.5 ns routed, since the run to the south-west pocket alone takes 0.85 ns. With every core register east of the hb_ck region the far register moves to the west region's corner, 1,575 um from the mux, and the levels read 2.9 to 3.0 ns at the tree stage, the first rows of the budget under 3.5 ns routed. The far SRAM clock pin is then w0's clk0 at (713, 1,385) with its macro mirrored, 2.790 ns through the root gate, a splitter, a run driver and the SRAM gate.
+
+That floorplan was built as flow variant core_region (``make place tree tree-stage LAYOUT_VARIANT=core_region BUILD=folder``), recorded as run r16_tree. The mask macro moves into the north row's middle so that w0 fills the row's west end down to the channel, the macros west of the mux are mirrored so that clk0 faces it, the core registers leave the west region, which then spans the channel's height, the ring_ck registers take the south-west pocket, the east strips are closed during global placement, and placement and the tree stage read one SDC mode for each corner. The tree (flow/cts_inverting.tcl) has four clkbuf_16 splitters for each root gate, a run driver for each tap sized against the clock's latest head and run, clkinv_16 taps of at most four leaves within 500 um and clkinv_8 leaves, and the always-on branches' stand-in gate is a sdlclkp_2. At the tree stage (placement estimates, ss) it reads 2.664 to 3.171 ns in fast mode and 2.702 to 3.209 ns in slow mode, 0.507 ns of skew, against the 3.2 and 0.45 ns that leave room for routing. It was therefore not routed, and the core tree target stays open. Every level but two keeps to the budget within 0.05 ns. The root gate drives four splitters and the SRAM splitter (0.54 to 0.56 ns against 0.43 ns for three splitters), and a splitter drives up to 16 run drivers (0.37 to 0.49 ns against 0.35 ns for eight). The head to the mux output takes 0.95 ns, the root gate and splitter 1.0 ns, and every run is sized to about 0.65 ns, so each branch's latest sink lands near 3.17 ns whatever its distance. The skew comes from the sinks beside the mux: a write buffer tag register 20 um from the mux is reached at 2.664 ns through the weakest run driver (clkbuf_4), 0.5 ns ahead of the far taps. The segment that limits the tree is thus the head and the root gate, about 1.5 ns before any run starts, and the spread that a run of a few microns cannot make up without delay cells.
+
+The floorplan has a cost in the data paths that the tree stage does not show. Placement with ideal clocks (``flow/report_timing.tcl``, the three corners in one mode as for every placed figure in the run records) reads fast mode at -2.95 ns and -938.4 ns TNS against -2.05 ns and -130.6 ns for run r15_release's placement, and slow mode at -2.13 ns against 0.00 ns. The worst paths are the core reset's fan-out to the DFI output registers and the read-return words, now east of the west region, to the HyperBus data outputs (Read-hit latency). None of it was repaired, because the tree was not routed.
+
 Write bandwidth
 ~~~~~~~~~~~~~~~
 

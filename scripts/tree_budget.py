@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Far-path budget of the core clock tree, at ss from the kit's Liberty tables."""
 import bisect
+import itertools
 import os
 import re
 import sys
@@ -19,6 +20,13 @@ TARGET = 3.5
 # PHY clock port and mux output of run r14_release, in um
 PORT = (2809.0, 978.0)
 MUX = (1678.0, 838.0)
+
+# Mux output (the core sinks' centroid) of the placement of flow variant core_region in run
+# r16_tree, the farthest point of the channel east of the west region, where its core
+# registers may stand, and w0's clk0 pin with its macro mirrored at the north row's west end
+REGION_MUX = (1831.0, 920.0)
+REGION_FAR = (740.0, 436.0)
+REGION_SRAM = (712.6, 1385.0)
 
 
 def fail(message):
@@ -91,6 +99,9 @@ def pin_cap(cell, pin):
 
 ARCS = {
     "clkbuf_16": ("X", "A"),
+    "clkinv_16": ("Y", "A"),
+    "clkinv_8": ("Y", "A"),
+    "clkinv_4": ("Y", "A"),
     "nand2_4": ("Y", "A"),
     "nand3_4": ("Y", "A"),
     "sdlclkp_4": ("GCLK", "CLK"),
@@ -179,6 +190,127 @@ FLOORPLANS = [
 ]
 
 
+# Inverting levels: the root gate drives splitters, each splitter drives split_runs run
+# drivers beside it, each run driver a point-to-point run to its tap, each tap its leaves
+# and each leaf 20 registers. A level is an inverter of three sizes or a clkbuf_16, with an
+# even number of inverting levels so that the registers see the gate's edge.
+LEVEL_CELLS = ("clkinv_16", "clkinv_8", "clkinv_4", "clkbuf_16")
+SRAM_CLK_CAP = 0.0069
+
+
+def inverting(cell):
+    return cell.startswith("clkinv")
+
+
+def input_cap(cell):
+    return pin_cap(cell, "A")
+
+
+def level_stage(cell, edge, slew, load):
+    """Delay and output slew of a level whose input carries `edge`, and the output edge."""
+    out = ("fall" if edge == "rise" else "rise") if inverting(cell) else edge
+    delay, slew = stage(cell, out, slew, load)
+    return delay, slew, out
+
+
+def head(mux):
+    """Port buffer to the root gate's clock pin, as in far_path, with the head's slew."""
+    trunk = distance(PORT, mux)
+    rows = []
+    slew = 0.086
+    load = trunk * WIRE_CAP + pin_cap("nand2_4", "A") + 0.007
+    delay, slew = stage("clkbuf_16", "rise", slew, load)
+    wire = WIRE_RES * trunk * (WIRE_CAP * trunk / 2 + pin_cap("nand2_4", "A"))
+    slew = (slew ** 2 + (2 * wire) ** 2) ** 0.5
+    rows.append(("port buffer, %.0f um trunk" % trunk, delay + wire))
+    delay, slew = stage("nand2_4", "fall", slew, 0.013)
+    rows.append(("NAND2 (fast input)", delay))
+    delay, slew = stage("nand3_4", "rise", slew, 0.032)
+    rows.append(("NAND3 (mux output), five gates", delay))
+    return rows, slew
+
+
+def run_wire(length, slew, load_cap):
+    wire = WIRE_RES * length * (WIRE_CAP * length / 2 + load_cap)
+    return wire, (slew ** 2 + (2 * wire) ** 2) ** 0.5
+
+
+def inverting_path(mux, far, tap_leaves, tap_wire, split_runs, cells):
+    """Stages of the inverting tree from the root gate to a register below the far tap."""
+    split, runner, tap, leaf = cells
+    taps = -(-BRANCH_LEAVES // tap_leaves)
+    splitters = -(-taps // split_runs)
+    run = distance(mux, far)
+    rows, slew = head(mux)
+    edge = "rise"
+    delay, slew = stage("sdlclkp_4", "rise", slew, splitters * input_cap(split) + 0.01)
+    rows.append(("root gate, %d splitters" % splitters, delay))
+    delay, slew, edge = level_stage(split, edge, slew, split_runs * input_cap(runner) + 0.02)
+    rows.append(("splitter %s, %d run drivers" % (split, split_runs), delay))
+    load = run * WIRE_CAP + input_cap(tap)
+    delay, slew, edge = level_stage(runner, edge, slew, load)
+    wire, slew = run_wire(run, slew, input_cap(tap))
+    rows.append(("run driver %s, %.0f um run" % (runner, run), delay + wire))
+    delay, slew, edge = level_stage(tap, edge, slew, tap_wire * WIRE_CAP + tap_leaves * input_cap(leaf))
+    rows.append(("tap %s, %d leaves on %.0f um" % (tap, tap_leaves, tap_wire), delay))
+    delay, slew, edge = level_stage(leaf, edge, slew, 0.075)
+    rows.append(("leaf %s, 20 registers" % leaf, delay))
+    if edge != "rise":
+        fail("odd number of inversions in %s" % (cells,))
+    return rows
+
+
+def sram_path(mux, pin, gates, cells):
+    """Root gate, SRAM splitter and run driver, SRAM gate at its macro's clk0 pin."""
+    split, runner = cells
+    run = distance(mux, pin)
+    rows, slew = head(mux)
+    edge = "rise"
+    delay, slew = stage("sdlclkp_4", "rise", slew, 4 * input_cap(split) + 0.01)
+    rows.append(("root gate, 4 splitters", delay))
+    delay, slew, edge = level_stage(split, edge, slew, gates * input_cap(runner) + 0.02)
+    rows.append(("SRAM splitter %s, %d gates" % (split, gates), delay))
+    load = run * WIRE_CAP + pin_cap("sdlclkp_4", "CLK")
+    delay, slew, edge = level_stage(runner, edge, slew, load)
+    wire, slew = run_wire(run, slew, pin_cap("sdlclkp_4", "CLK"))
+    rows.append(("run driver %s, %.0f um run" % (runner, run), delay + wire))
+    delay, slew = stage("sdlclkp_4", "rise", slew, SRAM_CLK_CAP + 0.01)
+    rows.append(("SRAM gate at clk0", delay))
+    if edge != "rise":
+        fail("odd number of inversions before an SRAM gate")
+    return rows
+
+
+def best_inverting(mux, far, accept=lambda cells: True):
+    best = None
+    for tap_leaves, tap_wire in ((12, 800.0), (8, 600.0), (4, 300.0)):
+        for split_runs in (2, 4, 8):
+            for cells in itertools.product(LEVEL_CELLS, repeat=4):
+                if sum(inverting(cell) for cell in cells) % 2 or not accept(cells):
+                    continue
+                rows = inverting_path(mux, far, tap_leaves, tap_wire, split_runs, cells)
+                total = sum(delay for _, delay in rows)
+                if best is None or total < best[0]:
+                    best = (total, rows, cells)
+    return best
+
+
+# Levels of the tree that flow/cts_inverting.tcl builds: leaves a tap, tap wire (um), runs
+# a splitter (four splitters share the 24 taps), and the splitter, run driver, tap and leaf
+# cells
+BUILT_LEVELS = (4, 300.0, 6, ("clkbuf_16", "clkbuf_16", "clkinv_16", "clkinv_8"))
+
+# Floorplans for the inverting tree: the mux, the far register and the far SRAM clk0 pin
+# (um). The core-register region's mux and far register are those of the placement of
+# flow variant core_region; its west macros are mirrored, so their clk0 pins face east.
+INVERTING_FLOORPLANS = [
+    ("present (r15_release)", MUX, (17.0, 174.0), (59.3, 1362.3),
+     "prefetch registers in the south-west pocket; mask macro clk0 at its west corner"),
+    ("core registers east of the hb_ck region, west macros mirrored", REGION_MUX, REGION_FAR,
+     REGION_SRAM, "far core register at the west region's edge; w0 clk0 facing east"),
+]
+
+
 def main():
     print("tree-budget: ss_100C_1v60, clkbuf_16 input %.4f pF, met3 %.3f fF/um %.3f ohm/um"
           % (pin_cap("clkbuf_16", "A"), WIRE_CAP * 1e3, WIRE_RES * 1e3))
@@ -192,7 +324,28 @@ def main():
             verdict = "meets" if total + ROUTING_ALLOWANCE <= TARGET else "misses"
             print("  %-40s %6.3f ns, %.3f ns with %.1f ns for routing, %s %.1f ns"
                   % ("tree stage", total, total + ROUTING_ALLOWANCE, ROUTING_ALLOWANCE, verdict, TARGET))
-
+    for name, mux, far, pin, reason in INVERTING_FLOORPLANS:
+        total, rows, cells = best_inverting(mux, far)
+        print("tree-budget: levels, %s, mux (%.0f, %.0f), far register (%.0f, %.0f) um, %s"
+              % (name, mux[0], mux[1], far[0], far[1], reason))
+        for label, delay in rows:
+            print("  %-40s %6.3f ns" % (label, delay))
+        verdict = "meets" if total + ROUTING_ALLOWANCE <= TARGET else "misses"
+        print("  %-40s %6.3f ns, %.3f ns with %.1f ns for routing, %s %.1f ns"
+              % ("tree stage", total, total + ROUTING_ALLOWANCE, ROUTING_ALLOWANCE, verdict, TARGET))
+        for label, accept in (("every level an inverter", lambda c: all(map(inverting, c))),
+                              ("every level a clkbuf_16", lambda c: not any(map(inverting, c)))):
+            other = best_inverting(mux, far, accept)
+            print("  %-40s %6.3f ns (%s)" % (label, other[0], ", ".join(other[2])))
+        tap_leaves, tap_wire, split_runs, built = BUILT_LEVELS
+        rows = inverting_path(mux, far, tap_leaves, tap_wire, split_runs, built)
+        print("  %-40s %6.3f ns (%s)" % ("levels built by flow/cts_inverting.tcl",
+                                         sum(delay for _, delay in rows), ", ".join(built)))
+        rows = sram_path(mux, pin, 3, built[:2])
+        print("tree-budget: levels, %s, far SRAM clk0 (%.0f, %.0f) um" % (name, pin[0], pin[1]))
+        for label, delay in rows:
+            print("  %-40s %6.3f ns" % (label, delay))
+        print("  %-40s %6.3f ns" % ("tree stage", sum(delay for _, delay in rows)))
 
 if __name__ == "__main__":
     main()

@@ -30,11 +30,12 @@ set corner_modes 1
 # Four splitters a branch keep the root gate's load near the budget's, taps of at most four
 # leaves within 500 um keep the tap nets short, and each run driver is sized against the
 # latest branch head and run of the clock. The always-on branches' stand-in gate is a
-# sdlclkp_1: with a sdlclkp_4 the always-on registers came 0.3 ns ahead of the gated
-# branches, whose gates drive four splitters and the SRAM runs.
+# sdlclkp_2: with a sdlclkp_4 the always-on registers came 0.3 ns ahead of the gated
+# branches, whose gates drive four splitters and the SRAM runs, and with a sdlclkp_1 they
+# came last (run r16_tree).
 set tree_style inverting
 set split_count 4
 set tap_leaves 4
 set tap_span 500
 set head_balance 1
-set gate_stand_in sky130_fd_sc_hd__sdlclkp_1
+set gate_stand_in sky130_fd_sc_hd__sdlclkp_2
