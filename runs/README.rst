@@ -161,7 +161,17 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - clean; LVS clean
      - 65,253 placed (sign-off), 588,820
+   * - r16_tree
+     - 4f32d0e (frozen)
+     - tree stage of flow variant core_region (core registers east of the west region, mirrored west macros, inverting taps and leaves): core tree 2.664 to 3.171 ns fast, 3.209 ns slow, skew 0.507 ns against 3.2 and 0.45 ns, not routed; placed timing with ideal clocks as listed
+     - -2.95 / -2.13 (placed)
+     - -938.4 / -14.4 (placed)
+     - -0.17 (placed)
+     - not routed
+     - not run
+     - not counted
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`, `r16_tree.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
-without taps, fill and antenna diodes.
+without taps, fill and antenna diodes. Run r16_tree was not routed, and its figures are
+placed timing.
