@@ -25,9 +25,12 @@ set gray_first_stages [get_pins {u_*_fifo.gen_*ptr_sync*.u_*ptr_sync.meta*/D}]
 set_max_delay 3.0 -ignore_clock_latency -to $gray_first_stages
 
 # core clock mux
-# The enable flops sample the rate select (core and ring_ck) and each other's enable on
-# the falling edge of their own PHY clock. They are two-flop synchronizers.
-set mux_first_stages [get_pins {u_clocks.u_core_mux.en_fast_meta*/D u_clocks.u_core_mux.en_slow_meta*/D}]
+# The enable flops sample the rate select (core, or the boot rate on dfi_fast) and each
+# other's enable on the falling edge of their own PHY clock. The boot rate comes from the
+# ring through its own synchronizer on dfi_fast, and the slow side waits for it through
+# another on dfi_slow. All of these are two-flop synchronizers.
+set mux_first_stages [get_pins {u_clocks.u_core_mux.en_fast_meta*/D u_clocks.u_core_mux.en_slow_meta*/D
+  u_clocks.u_core_mux.ring_fast_meta*/D u_clocks.u_core_mux.boot_slow_meta*/D}]
 set_max_delay 10.0 -ignore_clock_latency -to $mux_first_stages
 set_false_path -hold -to $mux_first_stages
 

@@ -41,8 +41,10 @@ set_output_delay -clock scan_ck -min 0.0 [all_outputs]
 
 # core clock mux
 # The enable flops sample the rate select and each other's enable on the falling edge of
-# their own PHY clock. They are two-flop synchronizers.
-set mux_first_stages [get_pins {u_clocks.u_core_mux.en_fast_meta*/D u_clocks.u_core_mux.en_slow_meta*/D}]
+# their own PHY clock, and the boot rate has its own synchronizers on both PHY clocks.
+# All of these are two-flop synchronizers.
+set mux_first_stages [get_pins {u_clocks.u_core_mux.en_fast_meta*/D u_clocks.u_core_mux.en_slow_meta*/D
+  u_clocks.u_core_mux.ring_fast_meta*/D u_clocks.u_core_mux.boot_slow_meta*/D}]
 set_max_delay 10.0 -ignore_clock_latency -to $mux_first_stages
 set_false_path -hold -to $mux_first_stages
 

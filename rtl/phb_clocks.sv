@@ -22,6 +22,7 @@ module phb_clocks (
   input  logic maint_req,
   input  logic ring_rate_slow,
   input  logic sel_slow,
+  output logic boot_rate_slow,
   output logic hb_clk_free,
   output logic hb_clk_fe,
   output logic core_clk,
@@ -48,7 +49,6 @@ module phb_clocks (
   logic core_rst_q;
   logic core_link_rst_q;
   logic ring_rst_q;
-  logic mux_sel_slow;
   logic sched_enable;
 
   // hb_ck branch
@@ -75,23 +75,25 @@ module phb_clocks (
   );
 
   // core clock mux
-  // The ring's rate bit picks the boot rate while the core is in reset, so the mux can start
-  // before any core flop has a clock.
-  assign mux_sel_slow = core_rst_q ? sel_slow : ring_rate_slow;
-
   phb_core_clock_mux u_core_mux (
     .dfi_fast(dfi_fast),
     .dfi_slow(dfi_slow),
     .dfi_rst_n(dfi_rst_n),
     .scan_ck(scan_ck),
     .scan_mode(scan_mode),
-    .sel_slow(mux_sel_slow),
+    .ring_rate_slow(ring_rate_slow),
+    .core_rst_n(core_rst_q),
+    .sel_slow(sel_slow),
+    .boot_rate_slow(boot_rate_slow),
     .core_clk(core_clk),
     .mux_fast_active(mux_fast_active),
     .mux_slow_active(mux_slow_active)
   );
 
   // reset synchronisers
+  // A link reset from the far side's pin is asserted through a synchronizer on this side's
+  // free-running clock, so that logic which keeps running here never sees it change mid-cycle.
+  // Only this side's own pin asserts it at once, together with everything else on this side.
   assign hb_link_arst_n = hb_rst_n && dfi_rst_n;
   assign core_link_arst_n = dfi_rst_n && hb_rst_n;
 
@@ -101,10 +103,11 @@ module phb_clocks (
     .rst_n(hb_rst_q)
   );
 
-  phb_reset_sync u_hb_link_reset (
+  phb_sync2 u_hb_link_reset (
     .clk(hb_clk_free),
-    .arst_n(hb_link_arst_n),
-    .rst_n(hb_link_rst_q)
+    .rst_n(hb_rst_n),
+    .d(dfi_rst_n),
+    .q(hb_link_rst_q)
   );
 
   phb_reset_sync u_core_reset (
@@ -113,10 +116,11 @@ module phb_clocks (
     .rst_n(core_rst_q)
   );
 
-  phb_reset_sync u_core_link_reset (
+  phb_sync2 u_core_link_reset (
     .clk(core_clk),
-    .arst_n(core_link_arst_n),
-    .rst_n(core_link_rst_q)
+    .rst_n(dfi_rst_n),
+    .d(hb_rst_n),
+    .q(core_link_rst_q)
   );
 
   phb_reset_sync u_ring_reset (

@@ -75,6 +75,7 @@ module phb_dram_control
   logic                       refresh_tick;
   logic [1:0]                 refresh_pending;
   logic                       refresh_counting;
+  logic                       refresh_owed;
   logic [4:0]                 idle_count;
   logic                       idle;
   logic                       powered_down;
@@ -206,7 +207,7 @@ module phb_dram_control
         if (powered_down) begin
           want_maint = core_work || (refresh_pending != 0) || (state != STATE_RUN) || change_wanted;
           want_op = MAINT_PD_EXIT;
-        end else if (refresh_pending != 0) begin
+        end else if ((refresh_pending != 0) || (refresh_owed && state != STATE_RUN)) begin
           want_maint = 1'b1;
           want_op = MAINT_REFRESH;
         end else if (state == STATE_HOLD) begin
@@ -250,9 +251,18 @@ module phb_dram_control
     if (!rst_n) begin
       refresh_timer <= '0;
       refresh_pending <= '0;
+      refresh_owed <= 1'b0;
       idle_count <= '0;
       powered_down <= 1'b1;
     end else begin
+      // The DRAM needs a REF after each self-refresh exit before it enters self-refresh again.
+      // It goes out with the next periodic one, or ahead of the next entry.
+      if (state == STATE_SR_EXIT && ack_seen) begin
+        refresh_owed <= 1'b1;
+      end else if (ack_seen && maint_op == MAINT_REFRESH) begin
+        refresh_owed <= 1'b0;
+      end
+
       if (!refresh_counting || refresh_tick) begin
         refresh_timer <= '0;
       end else begin

@@ -49,9 +49,10 @@ module phb_scheduler
   localparam int QUEUE_DEPTH = 4;
   localparam int BANKS = 8;
 
-  // Write data occupies the third and fourth cycles after WR, and tWR and tWTR count from the last of them
-  localparam int WRITE_TO_PRECHARGE = 3 + T_WR;
-  localparam int WRITE_TO_READ = 3 + T_WTR;
+  // WR to PRE and WR to RD count from the WR command. The DRAM's burst ends CWL + 4 clocks after it,
+  // and commands go on phase 0, so each spacing is rounded up to whole core cycles.
+  localparam int WRITE_TO_PRECHARGE = (DRAM_CWL + DRAM_BURST + DRAM_T_WR + 1) / 2;
+  localparam int WRITE_TO_READ = (DRAM_CWL + DRAM_BURST + DRAM_T_WTR + 1) / 2;
 
   // Bus turnaround for DDR3 with CL = CWL (RL + tCCD + 2 - WL clocks), one core cycle more than tCCD
   localparam int READ_TO_WRITE = T_CCD + 1;

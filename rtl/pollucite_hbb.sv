@@ -176,6 +176,7 @@ module pollucite_hbb
 
   // configuration
   logic       ring_rate_slow;
+  logic       boot_rate_slow;
   logic       clear_overflow;
   logic       config_get;
   logic       config_put;
@@ -206,6 +207,7 @@ module pollucite_hbb
     .maint_req(maint_req),
     .ring_rate_slow(ring_rate_slow),
     .sel_slow(sel_slow),
+    .boot_rate_slow(boot_rate_slow),
     .hb_clk_free(hb_clk_free),
     .hb_clk_fe(hb_clk_fe),
     .core_clk(core_clk),
@@ -495,7 +497,7 @@ module pollucite_hbb
   phb_dram_control u_dram_ctl (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .boot_rate_slow(ring_rate_slow),
+    .boot_rate_slow(boot_rate_slow),
     .config_valid(config_valid),
     .config_rate_slow(config_rate_slow),
     .config_pd_enable(pd_enable),
