@@ -76,6 +76,7 @@ module phb_dram_control
   logic [1:0]                 refresh_pending;
   logic                       refresh_counting;
   logic                       refresh_owed;
+  logic                       refresh_served;
   logic [4:0]                 idle_count;
   logic                       idle;
   logic                       powered_down;
@@ -245,6 +246,9 @@ module phb_dram_control
 
   // refresh and power-down
   assign refresh_counting = (state == STATE_RUN) || (state == STATE_DRAIN) || (state == STATE_HOLD);
+
+  // A REF acknowledged with none pending was the owed one
+  assign refresh_served = ack_seen && (maint_op == MAINT_REFRESH) && (refresh_pending != 0);
   assign refresh_tick = refresh_counting && (refresh_timer == REFRESH_TIMER_W'((rate ? T_REFI_SLOW : T_REFI_FAST) - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,9 +275,9 @@ module phb_dram_control
 
       if (!refresh_counting) begin
         refresh_pending <= '0;
-      end else if (refresh_tick && !(ack_seen && maint_op == MAINT_REFRESH)) begin
+      end else if (refresh_tick && !refresh_served) begin
         refresh_pending <= (refresh_pending == 2'd3) ? refresh_pending : refresh_pending + 1'b1;
-      end else if (!refresh_tick && ack_seen && maint_op == MAINT_REFRESH) begin
+      end else if (!refresh_tick && refresh_served) begin
         refresh_pending <= refresh_pending - 1'b1;
       end
 

@@ -137,8 +137,9 @@ module phb_fourstate_tb;
 
   // domain arming
   // hb_ck and ring_ck: two synchronizer edges and one clock. The core clock starts after the mux's
-  // own reset synchronizer and enable (four falling edges of dfi_fast), then takes two rising edges
-  // to leave reset and one more clock, which is at most seven rising edges of dfi_fast.
+  // own reset synchronizer, the boot rate's freeze and the enable (seven falling edges of dfi_fast),
+  // then takes two rising edges to leave reset and one more clock, which is at most ten rising edges
+  // of dfi_fast.
   bit hb_armed = 0;
   bit core_armed = 0;
   bit ring_armed = 0;
@@ -152,7 +153,7 @@ module phb_fourstate_tb;
 
   initial begin
     @(posedge dfi_rst_n);
-    repeat (7) @(posedge dfi_fast);
+    repeat (10) @(posedge dfi_fast);
     core_armed = 1;
   end
 
