@@ -118,7 +118,7 @@ The plan with the fixes above was reviewed again, with the ordering models at ha
    * - S3
      - hb_rst_n during idle left the FIFO pointers out of step, because the core side was gated and could not see the reset.
      - serious
-     - Fixed. The link resets assert asynchronously on both sides, so both sides of every FIFO empty without a clock.
+     - Fixed. Each link reset is asserted at once on its own pin's side and through a synchronizer on the always-on clock of the far side, and the core link reset clears the FIFO core sides and opens the core branches, so both sides of every FIFO empty while the branches are gated.
      - reset_hb: after 3 us idle with the DRAM in power-down, hb_rst_n pulses with chip select high, then one write and two reads are checked
    * - S4
      - The clock mux's glitch protection was never timed in any mode, because case analysis on the enables removes the clock-gating checks at the NANDs.

@@ -144,7 +144,7 @@ Clocks
 Every clock enters at a port. The core clock is generated at the output of the block's
 NAND-NAND mux (u_clocks.u_core_mux.u_nand_out.u_nand/Y) from dfi_fast in fast mode and
 from dfi_slow in slow mode, and scan_ck reaches every tree through the muxes in shift
-mode. The PHY clocks also clock the mux's own four enable flops and their reset
+mode. The PHY clocks also clock the mux's own enable and boot-rate flops and their reset
 synchronizers on their falling edges, in every mode.
 
 .. list-table::
@@ -283,19 +283,23 @@ Resets and rate changes
 The rules at the ports are given in the Pollucite-HBB interface, sections HyperBus
 transactions, Rate change under traffic and Resets. In short:
 
-* Each reset is active low and asserted asynchronously, and the block releases it
-  through synchronizers. After hb_rst_n or dfi_rst_n rises, the host keeps hb_cs_n high
-  for two hb_ck edges, and a transaction may start at the third.
-* hb_ck must keep running between transactions.
+* Each reset is active low and must stay low for at least 200 ns. It resets its own
+  domain at once, and hb_rst_n and dfi_rst_n reach the far side of the link through
+  synchronizers. The block releases every reset through synchronizers. After hb_rst_n or
+  dfi_rst_n rises, the host keeps hb_cs_n high for two hb_ck edges, and a transaction may
+  start at the third.
+* hb_ck must keep running between transactions and during resets.
 * The PHY clocks must run when dfi_rst_n is released, because the mux's reset
-  synchronizers are clocked by their falling edges. The mux then starts on the rate held
-  in the ring, and the scheduler waits for dfi_init_complete.
+  synchronizers and its boot-rate flops are clocked by their falling edges. The mux then
+  starts on a copy of the ring's rate bit taken as it boots, and the scheduler waits for
+  dfi_init_complete.
 * A rate change is requested through the ring. Before asking for slow the host must run
-  hb_ck at 50 MHz, and it returns to 100 MHz only after CR1 bit 0 shows fast. The PHY
+  hb_ck at 50 MHz, and it returns to 100 MHz only as the interface's section Rate change
+  under traffic gives (CR1 read at least 1 us after the last ring update). The PHY
   follows the DFI 3.1 frequency change on dfi_init_start, dfi_frequency (0 fast, 1 slow)
   and dfi_init_complete, and must complete its initialization within 4.5 us.
-* During one rate change the host may write to at most 32 lines that are not already
-  dirty in the write-combining buffer.
+* During one rate change the host may write to at most 32 lines that are not dirty in
+  the write-combining buffer when written.
 * scan_mode is static, and during shift the tester holds scan_en and the three resets
   high.
 

@@ -57,7 +57,7 @@ HyperBus pad block (west)
      - out
      - 2
      - hb_ck
-     - read strobe: 2'b10 = a data word in this cycle, 2'b00 = strobe held
+     - read strobe: 2'b10 = a read word in this cycle, 2'b00 in every cycle that carries no read word
    * - hb_rwds_oe
      - out
      - 1
@@ -292,7 +292,7 @@ The register address is RA = {ca[44:16], ca[2:0]}. Any other address reads 0 and
      - read only
      - [0] rate is slow, [1] rate change in progress, [2] write overflow (sticky), [3] DRAM ready, [15:4] 0
 
-CR1 bits 0, 1 and 3 come from the core through synchronizers, and a register read samples CR1 afresh in every cycle. Bit 2 is set in the hb_ck domain when a memory transaction is dropped at edge 1 because the command FIFO is full, or when a memory write starts while the last entry of the previous write still waits for room in the write data FIFO. It is not set while the link is in reset. It is cleared by hb_rst_n and while the ring's clear_overflow bit is 1. CR0[1:0] is written at edge 2 of a register write and applies to the next transaction. Register writes ignore the RWDS masks.
+CR1 bits 0, 1 and 3 come from the core through synchronizers and follow it within three hb_ck cycles. Each bit has its own synchronizer, so two bits that change at the same core edge can be seen one cycle apart. A register read samples CR1 afresh in every cycle. Bit 0 gives the reported rate, which changes when bit 1 falls at the end of a rate change. Bit 2 is set in the hb_ck domain when a memory transaction is dropped at edge 1 because the command FIFO is full, or when a memory write starts while the last entry of the previous write still waits for room in the write data FIFO. It is not set while the link is in reset. It is cleared by hb_rst_n and while the ring's clear_overflow bit is 1. CR0[1:0] is written at edge 2 of a register write and applies to the next transaction. Register writes ignore the RWDS masks.
 
 Ring segment
 ~~~~~~~~~~~~
@@ -312,7 +312,7 @@ The segment is eight bits long. With ring_shift = 1 it shifts one bit toward rin
      - rate_slow
      - 0
      - config
-     - requested rate, 1 = slow; also the mux's rate after a core reset
+     - requested rate, 1 = slow; also copied as the mux's boot rate after a core reset
    * - 1
      - clear_overflow
      - 0
@@ -332,7 +332,7 @@ The segment is eight bits long. With ring_shift = 1 it shifts one bit toward rin
      - rate is slow
      - 0
      - status
-     - the core runs on dfi_slow
+     - the reported rate, as CR1 bit 0
    * - 5
      - rate change in progress
      - 0
@@ -349,7 +349,9 @@ The segment is eight bits long. With ring_shift = 1 it shifts one bit toward rin
      - status
      - the PHY is initialized and the scheduler is running
 
-The core takes the configuration by a four-phase handshake with the ring domain after each core reset and whenever the ring has been updated.
+The status bits reach the segment through synchronizers on ring_ck, so an update captures every change made at least three ring_ck cycles before it (bits 4, 5 and 7 come from the core, bit 6 from the sticky bit on hb_ck).
+
+The core takes the configuration by a four-phase handshake with the ring domain after each core reset and whenever the ring has been updated. Its copy holds the values of an update within 1 us, including the case where the update meets a handover already under way and a second handover is needed. A rate that differs from the current one starts a rate change. If a change is already running, the core compares the rates again once it has ended.
 
 HyperBus transactions
 ---------------------
@@ -363,7 +365,7 @@ Edges are rising edges of hb_ck, and cycle k is the interval after edge k, so a 
 
 In the tests, the first cycle after a reset is the third rising edge after its release: on hb_ck for hb_rst_n and dfi_rst_n, and on ring_ck for ring_rst_n, where the ring may shift or update.
 
-Memory read. hb_rwds_oe is 1 from cycle −2 to the cycle of the edge that samples hb_cs_n high, and 0 from the cycle after. hb_dq_oe is 1 from cycle 14 to the same end. hb_rwds_out is 2'b00 during the command-address and the latency, and hb_rwds_out[0] is always 0. In every cycle from 14 on, either hb_rwds_out = 2'b10 and hb_dq_out carries the next word of the burst, or hb_rwds_out = 2'b00 and no word is sent. No word is sent in the cycle of the edge that samples hb_cs_n high. On a hit the first word is in cycle 14 and each later word follows in the next cycle with no gap. On a miss the strobe is held until the line arrives. hb_dq_out matters only when hb_rwds_out = 2'b10, but it resets to 0 and is never unknown. Words start at HA. A wrapped burst wraps within the aligned block of the CR0 burst length and repeats until chip select rises, and a linear burst runs on through the following lines.
+Memory read. hb_rwds_oe is 1 from cycle −2 to the cycle of the edge that samples hb_cs_n high, and 0 from the cycle after. hb_dq_oe is 1 from cycle 14 to the same end. In every cycle from 14 on, either hb_rwds_out = 2'b10 and hb_dq_out carries the next word of the burst, or hb_rwds_out = 2'b00 and no word is sent. No word is sent in the cycle of the edge that samples hb_cs_n high. On a hit the first word is in cycle 14 and each later word follows in the next cycle with no gap. On a miss the strobe is held until the line arrives. hb_dq_out matters only when hb_rwds_out = 2'b10, but it resets to 0 and is never unknown. Words start at HA. A wrapped burst wraps within the aligned block of the CR0 burst length and repeats until chip select rises, and a linear burst runs on through the following lines. A linear burst that runs into a resident line goes on with no gap, because the core looks up the next line in the same cycle in which it reads the last word of the current one.
 
 Memory write. hb_rwds_oe is 1 in cycles −2 to 0 and then 0, and hb_dq_oe stays 0. Data words are sampled at edges 14, 15 and on while hb_cs_n is sampled low, word i at address HA + i (wrapped as for reads), with hb_rwds_in as byte masks. Writes from the host land in memory in the order they were issued. A write with no data words writes nothing. The last part of a write is never dropped: if the write data FIFO is full it waits, and a memory write that starts meanwhile is dropped and sets CR1 bit 2, while reads go ahead.
 
@@ -372,7 +374,7 @@ Register read. As a memory read, but every word from cycle 14 on, with no gaps, 
 DFI behaviour
 -------------
 
-The block issues at most one DRAM command per core cycle, always on phase 0. Phase 1 is a NOP (dfi_cs_n_p1 = 1), and the other phase-1 command outputs mirror the NOP.
+The block issues at most one DRAM command per core cycle, always on phase 0. Phase 1 is a NOP: dfi_cs_n_p1, dfi_ras_n_p1, dfi_cas_n_p1 and dfi_we_n_p1 are 1, and dfi_address_p1 and dfi_bank_p1 are 0.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +421,7 @@ The block issues at most one DRAM command per core cycle, always on phase 0. Pha
      -
      -
 
-For a WR in cycle N, dfi_wrdata_en_p0 and _p1 are 1 in cycles N+2 (even core word of the BL8) and N+3 (odd word), with tphy_wrdata = 0, and dfi_odt_p0 and _p1 are 1 from cycle N to N+3. A core word maps to phase 0 as data[31:0] (beat 0 in [15:0], beat 1 in [31:16]) and to phase 1 as data[63:32]. The masks are the inverted byte enables, mask_p0 = ~be[3:0] and mask_p1 = ~be[7:4]. For an RD in cycle N, dfi_rddata_en_p0 and _p1 are 1 in cycles N+2 and N+3. The PHY must return both phases valid together, in order, within 8 cycles of dfi_rddata_en. RD and WR can follow each other every two core cycles, so the eight reads of a fill go out back to back and their data spans exactly 16 core cycles.
+For a WR in cycle N, dfi_wrdata_en_p0 and _p1 are 1 in cycles N+2 (even core word of the BL8) and N+3 (odd word), with tphy_wrdata = 0, and dfi_odt_p0 and _p1 are 1 from cycle N to N+3, and 0 in every cycle that no WR covers. A core word maps to phase 0 as data[31:0] (beat 0 in [15:0], beat 1 in [31:16]) and to phase 1 as data[63:32]. The masks are the inverted byte enables, mask_p0 = ~be[3:0] and mask_p1 = ~be[7:4]. For an RD in cycle N, dfi_rddata_en_p0 and _p1 are 1 in cycles N+2 and N+3. The PHY must return both phases valid together, in order, 1 to 8 cycles after dfi_rddata_en. RD and WR can follow each other every two core cycles, so the eight reads of a fill go out back to back and their data spans exactly 16 core cycles.
 
 dfi_reset_n is 1 once the core is out of reset. dfi_cke stays 0 until dfi_init_complete is first seen at 1, and it is 0 in power-down and self-refresh. After a core reset the scheduler issues no command until dfi_init_complete is 1.
 
@@ -428,7 +430,7 @@ A frequency change follows DFI 3.1. The DRAM is put into self-refresh, then dfi_
 DRAM timing
 ~~~~~~~~~~~
 
-All figures are in core cycles, one core cycle being two DRAM clocks, and are the same at both rates except tREFI.
+All figures are in core cycles, one core cycle being two DRAM clocks, and are the same at both rates except tREFI. The spacing assumes DLL-off mode with CL = CWL = 6 DRAM clocks at both rates. The fast rate's 6 ns clock is beyond the 8 ns limit for DLL-off mode in the JEDEC "DDR3 SDRAM Standard" (section "DLL-off Mode"), so the DRAM must be rated for it. tWR and tWTR are given as that standard counts them, from the end of the write burst, and the two rows after them give the spacing that the block issues. Commands go out on phase 0, so each spacing is rounded up to whole core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +461,17 @@ All figures are in core cycles, one core cycle being two DRAM clocks, and are th
      - 2
      -
    * - tWR
-     - 2
-     - from the last write data cycle
+     -
+     - 15 ns
    * - tWTR
-     - 2
-     - from the last write data cycle
+     -
+     - 4 DRAM clocks or 7.5 ns, whichever is longer
+   * - WR to PRE of the same bank
+     - 7
+     - from the WR, CWL + 4 + tWR = 13 DRAM clocks at 6 ns and 12 at 12 ns
+   * - WR to RD of any bank
+     - 7
+     - from the WR, CWL + 4 + tWTR = 14 DRAM clocks at both rates
    * - tRTP
      - 2
      -
@@ -481,9 +489,9 @@ All figures are in core cycles, one core cycle being two DRAM clocks, and are th
      -
    * - tREFI
      - 650 fast, 325 slow
-     - a refresh may be postponed by at most one interval
+     - a refresh may be postponed by at most one interval, and intervals count from each time the DRAM becomes ready, after its initialization and after each self-refresh exit once tXS has passed
 
-A refresh precharges all banks, issues REF and waits tRFC. Power-down is entered after 16 idle cycles with pd_enable set, by precharging all banks and lowering CKE, and left with tXP on any new work or refresh. Self-refresh is used only for a rate change.
+A refresh precharges all banks, issues REF and waits tRFC. Power-down is entered after 16 idle cycles with pd_enable set, by precharging all banks and lowering CKE, and left with tXP on any new work or refresh. Self-refresh is used only for a rate change. One REF is owed after each self-refresh exit. It goes out with the next periodic REF or, at the latest, just before the next self-refresh entry.
 
 Requests that meet
 ------------------
@@ -519,7 +527,7 @@ A read stops streaming when the next command reaches the core or when the host h
 Rate change under traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before asking for slow, the host must already run hb_ck at 50 MHz, and it may return to 100 MHz only after CR1 bit 0 shows fast. CR1 bit 1 is 1 from the request until the new rate is reported. During the change, reads that hit are served, reads that miss hold the strobe until the DRAM is back, and writes are accepted while the write-combining buffer has a free line. From the request until CR1 bit 1 falls the host may write to at most 32 lines that are not already dirty in the buffer, with a PHY that initializes within 4.5 us. A transaction refused for a full FIFO, as described under the registers, is dropped whole and sets the sticky write-overflow bit. The core clock never shows a high or low phase shorter than 6 ns during the change.
+Before asking for slow, the host must already run hb_ck at 50 MHz. It may return to 100 MHz only once two consecutive words of a CR1 read, taken at least 1 us after its last ring update, both show bit 0 fast and bit 1 clear. The wait covers a request for slow that the host reversed before the core took it, and the second word covers the cycle in which the two bits can disagree. CR1 bit 1 is 1 from the request until the new rate is reported. During the change, reads that hit are served, reads that miss hold the strobe until the DRAM is back, and writes are accepted while the write-combining buffer has a free line. From the request until CR1 bit 1 falls the host may write to at most 32 lines that are not dirty in the buffer when written, with a PHY that initializes within 4.5 us. A line drained during the change is clean again, so a later write to it counts. A transaction refused for a full FIFO, as described under the registers, is dropped whole and sets the sticky write-overflow bit. The core clock never shows a high or low phase shorter than 6 ns during the change.
 
 Refresh and idle
 ~~~~~~~~~~~~~~~~
@@ -529,7 +537,7 @@ Refresh runs at tREFI whether or not the host is active. A refresh request opens
 Resets
 ~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. Each reset is asserted asynchronously.
+No port accepts a transfer while the logic behind it is in reset. Each reset pin must stay low for at least 200 ns. It resets the logic of its own domain at once. hb_rst_n and dfi_rst_n also reset the link, each on the far side through a synchronizer, as the rows below give.
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +546,11 @@ No port accepts a transfer while the logic behind it is in reset. Each reset is 
    * - Reset alone
      - Outcome
    * - hb_rst_n
-     - The front end and its registers are reset (CR0 back to 0x8FEC, overflow bit cleared). Both link resets assert, so both sides of all three FIFOs are empty at once, with no clock needed, even while the core branches are gated. The core ends the transaction in progress, stops a read and drops write entries of the old transaction. A fill already requested completes and installs its line, and dirty lines stay in the write-combining buffer and drain later. Data written before the reset and accepted by the core stays readable.
+     - The front end and its registers are reset at once (CR0 back to 0x8FEC, overflow bit cleared), and so are the hb_ck sides of the three FIFOs. The core sides are emptied within two core cycles, even while the core branches are gated. Until then the core may still take write entries, and then it ends the transaction in progress, stops a read and drops the rest. Write entries still waiting in the write data FIFO are lost, so the writes just before the reset may land in part, always as a prefix in host order. A fill already requested completes and installs its line, and dirty lines stay in the write-combining buffer and drain later.
    * - dfi_rst_n
-     - Every core unit, the mux enables and both link resets are reset. Both buffers lose their contents and the DRAM contents are undefined. During the reset the front end answers register transactions, returns no word for a memory read (strobe held from cycle 14) and discards memory writes. After it, the mux starts on the ring's rate, the configuration is copied again from the ring, and the scheduler waits for dfi_init_complete before its first command. CR1 bit 3 is 0 until then.
+     - Every core unit, the mux and the core side of the link are reset at once, and the hb_ck side of the link within two hb_ck cycles. Both buffers lose their contents and the DRAM contents are undefined. While the link is in reset the front end answers register transactions, returns no word for a memory read (strobe held from cycle 14) and discards memory writes. After the reset the mux starts on a copy of the ring's rate bit taken as it boots, dfi_frequency and CR1 bit 0 give the same rate, the configuration is copied again from the ring, and the scheduler waits for dfi_init_complete before its first command. CR1 bit 3 is 0 until then.
    * - ring_rst_n
-     - The ring registers are reset. The core keeps its copy of the configuration until the next update. A ring reset that lands during a handover, while the core is copying, gives the core the ring's reset values.
+     - The ring registers are reset. The core keeps its copy of the configuration until the next update. A ring reset less than 1 us after an update or after the end of a core reset can meet a handover, and it then leaves the core with its old copy, the ring's values from before the reset or the ring's reset values. The next update is taken as usual.
 
 The first access after any reset ends is served normally: a transaction may start at the third edge after hb_rst_n or dfi_rst_n rises, and a memory access after dfi_rst_n is served once the DRAM is ready (a read before then holds the strobe until the DRAM is ready).
 
@@ -554,4 +562,6 @@ The reference lets a host stop the clock at the end of a transaction ("HyperRAM:
 Free order
 ~~~~~~~~~~
 
-The order in which dirty sectors of different lines are drained, the choice of the prefetch line to replace, the time at which a next-line prefetch runs and the position of refreshes among requests are left to the block. None of them is visible in the data the host reads.
+The order in which dirty sectors of different lines are drained, the time at which a next-line prefetch runs and the position of refreshes among requests are left to the block. None of them is visible in the data the host reads.
+
+Prefetch lines are replaced round robin, so misses to PREFETCH_LINES different lines in a row (48 as built) leave all of them resident, provided no prefetch or write comes between and each read lasts until its first word. A read that ends before its first word can lose its queued fill to the next miss, which then frees its line.

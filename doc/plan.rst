@@ -171,7 +171,9 @@ Core clock
 
 The core clock comes from one NAND-NAND stage, built from hand-instantiated kit cells behind the wrappers ``phb_clock_nand2`` and ``phb_clock_nand3``. Each PHY clock is gated by its own enable in a NAND2, scan_ck by scan_mode in a third NAND2, and a NAND3 combines the three. There is no separate test mux, because every cell in this chain costs about 0.5 to 0.7 ns of insertion delay at ss.
 
-Each PHY enable is a two-flop synchronizer on the falling edge of its own clock. The fast enable is set only while the slow one is clear, and the reverse, so the mux output stops in the low state before the new input is let through. scan_mode forces both PHY enables low. The four enable flops have their own reset synchronizers on the falling edges of dfi_fast and dfi_slow, released from dfi_rst_n, so the mux starts without the core clock. While the core is in reset the mux selects the rate held in the ring (fast while the ring itself is in reset), and after that the sequencer's rate register. The enable flops and these reset synchronizer flops are not scanned.
+Each PHY enable is a two-flop synchronizer on the falling edge of its own clock. The fast enable is set only while the slow one is clear, and the reverse, so the mux output stops in the low state before the new input is let through. scan_mode forces both PHY enables low. The mux's flops have their own reset synchronizers on the falling edges of dfi_fast and dfi_slow, released from dfi_rst_n, so the mux starts without the core clock.
+
+The mux boots on a copy of the ring's rate bit (fast while the ring itself is in reset). The copy is synchronized by two flops on the falling edge of dfi_fast (ring_fast_meta, ring_fast_sync) and frozen three falling edges after the mux's reset is released (boot_fast_count, boot_rate_slow). The slow side waits for the freeze through a two-flop synchronizer on dfi_slow (boot_slow_meta, boot_slow_done). Neither enable can set before the freeze, so the mux starts on one input whatever the ring does meanwhile. During the core reset the select is this boot copy, and the sequencer's rate register, dfi_frequency and the reported rate load the same copy, so the select does not move when the reset ends. After that the rate register drives the select, and a ring rate that differs from the boot copy is taken by the normal rate-change sequence. The enable flops, the boot-rate flops and the reset synchronizer flops are not scanned.
 
 Root gates and wake rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +216,7 @@ Rate change
 A rate change is requested through the ring (configuration bit rate_slow). The sequencer works through these steps, and the host may go on issuing transactions throughout:
 
 1. Drain every line that is dirty when the request arrives, and wait for the scheduler to go idle.
-2. Hold new scheduler requests and enter self-refresh (precharge all, REF with CKE low).
+2. Hold new scheduler requests, send a REF that is owed or due, and enter self-refresh (precharge all, REF with CKE low).
 3. Raise dfi_init_start with the new dfi_frequency and wait for dfi_init_complete to fall.
 4. Swap the mux and wait for its status to show the new input, then 16 core cycles.
 5. Lower dfi_init_start and wait for dfi_init_complete to rise.
@@ -222,9 +224,9 @@ A rate change is requested through the ring (configuration bit rate_slow). The s
 
 This is the order of DFI 3.1: the frequency changes only while the DRAM is in self-refresh, and self-refresh ends only after the PHY has completed its initialization at the new frequency.
 
-Before a change to slow, the host must already run hb_ck at 50 MHz, and it may return to 100 MHz only after CR1 reports fast. A hit cannot make 14 clocks with hb_ck at 10 ns and the core at 24 ns. Reads that miss wait for the change to complete, with the strobe held. Writes go on into the write-combining buffer while it has a free line.
+Before a change to slow, the host must already run hb_ck at 50 MHz, and it returns to 100 MHz only under the rule of the interface document (section "Rate change under traffic"), because a hit cannot make 14 clocks with hb_ck at 10 ns and the core at 24 ns. Reads that miss wait for the change to complete, with the strobe held. Writes go on into the write-combining buffer while it has a free line.
 
-The write allowance follows from the time during which nothing drains, which is from step 2 to the end of step 6. At the slow rate it is about 6.8 us plus the PHY's own initialization time:
+The write allowance follows from the time during which nothing drains, which is from step 2 to the end of step 6. The DRAM needs one REF after each self-refresh exit before it enters self-refresh again, and the interface document (section "DRAM timing") gives when the owed REF goes out. When a change follows the last exit within tREFI, the REF normally goes out in the drain step. In the worst case a power-down exit takes the request while the drain step ends at once, and the REF goes out in the hold step at the old rate, as does a periodic REF that falls due there. One REF settles both, so the hold step carries at most one. It adds tRFC (10 cycles) and three cycles of request and acknowledge, 13 cycles in all, to the self-refresh entry. At the slow rate the window is then about 6.95 us plus the PHY's own initialization time:
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +235,9 @@ The write allowance follows from the time during which nothing drains, which is 
    * - Step (change to slow, the longer direction)
      - Core cycles
      - Time
-   * - Self-refresh entry at the old rate (precharge, REF, tCKE)
-     - about 8 at 12 ns
-     - 0.10 us
+   * - Self-refresh entry at the old rate (precharge, REF and tRFC, REF with CKE low, tCKE)
+     - about 21 at 12 ns
+     - 0.25 us
    * - Mux swap, both enable synchronizers and the status synchronizer
      - about 5 at 24 ns
      - 0.12 us
@@ -247,20 +249,20 @@ The write allowance follows from the time during which nothing drains, which is 
      - 6.19 us
    * - Fixed part
      -
-     - 6.79 us
+     - 6.95 us
    * - PHY initialization, dfi_init_start high to dfi_init_complete high
      - set by the PHY
      - 4.50 us at most
    * - Window without drains
      -
-     - 11.3 us
+     - 11.45 us
 
-The fastest way for the host to use up buffer lines is a one-word write to a new line. Such a transaction occupies 18 hb_ck clocks from its first command-address edge to the first edge of the next one (edges −2 to 14, the edge that samples chip select high, then the next start), which is 360 ns at 50 MHz. In 11.3 us the host can complete 31 such writes and start a 32nd, so the 32 lines of the write-combining buffer cover the window. The block therefore supports a PHY initialization of at most 4.5 us, and during one rate change the host may write to at most 32 lines that are not already dirty in the buffer. The command FIFO (four entries) and the write data FIFO (16 entries) are kept as margin, for example for lines written during the drain step that have not drained yet. A transaction refused for a full FIFO is dropped and sets the sticky write-overflow bit (CR1 bit 2 and ring status bit 6). The change to fast has a fixed part of about 3.6 us, so the same limits hold with more margin.
+The fastest way for the host to use up buffer lines is a one-word write to a new line. Such a transaction occupies 18 hb_ck clocks from its first command-address edge to the first edge of the next one (edges −2 to 14, the edge that samples chip select high, then the next start), which is 360 ns at 50 MHz. In 11.45 us the host can complete 31 such writes (11.16 us) and start a 32nd, which would end at 11.52 us, so the 32 lines of the write-combining buffer cover the window. The block therefore supports a PHY initialization of at most 4.5 us, and during one rate change the host may write to at most 32 lines that are not dirty in the buffer when written. The command FIFO (four entries) and the write data FIFO (16 entries) are kept as margin, for example for lines written during the drain step that have not drained yet. A transaction refused for a full FIFO is dropped and sets the sticky write-overflow bit (CR1 bit 2 and ring status bit 6). The change to fast has a fixed part of about 3.9 us (its self-refresh entry with the REF takes about 21 cycles at 24 ns, 0.50 us), so the same limits hold with more margin.
 
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a two-flop synchronizer on the ungated clock of its own domain.
+Each reset pin asserts the resets of its own domain at once and releases them through a two-flop synchronizer on the ungated clock of that domain. The link resets differ on the far side of the boundary. hb_link_rst_n is asserted at once by hb_rst_n, and by dfi_rst_n through a two-flop synchronizer on hb_ck. core_link_rst_n is asserted at once by dfi_rst_n, and by hb_rst_n through a two-flop synchronizer on the always-on core clock. Logic that keeps running on one side therefore never sees a reset from the other side's pin arrive in mid-cycle.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +278,7 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
      - ID and configuration registers, hb_ck always-on logic
    * - hb_link_rst_n
      - hb_ck (free)
-     - hb_rst_n and dfi_rst_n
+     - hb_rst_n at once, dfi_rst_n through the synchronizer
      - transaction tag, memory transaction flag, write packer, hb sides of the three FIFOs
    * - core_rst_n
      - core
@@ -284,7 +286,7 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
      - every core unit
    * - core_link_rst_n
      - core
-     - dfi_rst_n and hb_rst_n
+     - dfi_rst_n at once, hb_rst_n through the synchronizer
      - core sides of the three FIFOs, the dispatcher
    * - ring_rst_sync_n
      - ring_ck
@@ -293,15 +295,17 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
    * - mux resets
      - falling edges of dfi_fast and dfi_slow
      - dfi_rst_n
-     - the mux's four enable flops
+     - the mux's enable and boot-rate flops
 
-A reset on either side of the boundary therefore resets both sides of every FIFO through the link resets, and both assert asynchronously, so no clock is needed to empty the FIFOs. While one side is in reset the other side sees the FIFO as full (writer) or empty (reader). Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
+A reset on either side of the boundary therefore resets both sides of every FIFO through the link resets. The side in the pin's own domain empties at once, and the far side within two cycles of its clock: hb_ck, which runs during resets, or the always-on core clock, which runs whenever the core is out of reset and stops only for a mux swap. Each reset pin must stay low for at least 200 ns, which lets the far side's synchronizer see hb_rst_n and dfi_rst_n. During a swap the core clock can go 66 ns between rising edges, or 90 ns when an enable synchronizer resolves late, so two core edges follow the pin's fall within 90 + 24 = 114 ns, and a third, for a link synchronizer flop that resolves late, within 138 ns. Three hb_ck edges come within 60 ns. While one side is in reset the other side sees the FIFO as full (writer) or empty (reader).
 
-hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the link reset still empties the core side of each FIFO at once, and the core link reset itself opens the core branches until it is released. Register transactions work while only the link is in reset. The host rule for the first transaction after a reset is given in the interface document.
+The side in the pin's own domain clears its FIFO pointers at once, and the far side's pointer synchronizers may take the jump to zero in the middle of a Gray step. The far side's link synchronizer samples the pin itself, while the pointers change only after the pin has passed the near side's reset buffers and the pointer flops, so the link synchronizer takes the reset at the same far-side edge as the pointer synchronizers take the new pointer, or earlier. The far side then reads the FIFO as empty or full from the cycle in which the changed pointer could first reach its logic. This ordering holds while the delay from the pin to the near side's pointer flops exceeds the clock skew by which the far side's pointer synchronizers can run late against its link synchronizer. The run record gives both figures for the layout. Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
 
-dfi_rst_n alone resets every core unit, the mux enable flops and both link resets. Both buffers lose their contents, and the DRAM contents are undefined afterwards. The mux restarts on the ring's rate, the core asks the ring domain for a fresh copy of the configuration, and the scheduler waits for dfi_init_complete before its first command. During the reset the front end still answers register transactions, returns no word for a memory read (strobe held) and discards memory writes.
+hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the core link reset still empties the core side of each FIFO within two core cycles, because its synchronizer runs on the always-on core clock and it clears the FIFO flops asynchronously, and it opens the core branches until it is released. In those two cycles the dispatcher may still pass write entries that it already sees, and the entries left in the write data FIFO are lost. Register transactions work while only the link is in reset. The host rule for the first transaction after a reset is given in the interface document.
 
-ring_rst_n alone resets the ring registers. The core keeps its shadow copy of the configuration, so the rate and the other settings do not change until the next ring update.
+dfi_rst_n alone resets every core unit, the mux's flops and both link resets, the hb_ck side two hb_ck cycles later. Both buffers lose their contents, and the DRAM contents are undefined afterwards. The mux restarts on its boot copy of the ring's rate (see Core clock), the core asks the ring domain for a fresh copy of the configuration, and the scheduler waits for dfi_init_complete before its first command. While the link is in reset the front end still answers register transactions, returns no word for a memory read (strobe held) and discards memory writes.
+
+ring_rst_n alone resets the ring registers. The core keeps its shadow copy of the configuration, so the rate and the other settings do not change until the next ring update. The ring's handover copy has no reset, so that a ring reset cannot change it while the core samples it. A ring reset during a handover therefore lets the core finish with the handed-over values, or makes it wait and take the ring's reset values in a new handover, or, if the core had not yet seen the request, leaves its copy as it was.
 
 Derived sizes and margins
 -------------------------
@@ -365,6 +369,11 @@ A hit must deliver its first word in cycle 14 after the last command-address wor
 The capture register is the read-return FIFO entry itself, placed with the front end, so the bus crossing has no stage of its own and takes the macro read's second cycle. The front end holds a word that arrives early until edge 14, so the host always sees 14 clocks on a hit. The path has no room for a further stage. The bound assumes that the read-return FIFO has room when the hit is registered. The front end discards entries of an old tag at one per hb_ck cycle from the new read's edge 0, and the first word needs only one free entry, so this holds after a short read too.
 
 When a new read replaces a stream whose last macro read is still in its hold cycle, that read is cancelled: its bank's clock is not held and its word, which carries the old tag, is not pushed. A fill word that needs the bank then writes straight in, so the new read waits at most the one cycle of the row above. Without the cancel the skid register and the next fill word would take the bank in turn and the first word would miss edge 14 by up to 2 ns in fast mode (see Ordering models).
+
+Configuration handover
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface promises that the core holds the values of a ring update within 1 us. The handover is a four-phase handshake, and each of its edges crosses through a two-flop synchronizer, so one pass takes at most three cycles of the receiving clock: two synchronizer flops and the edge that acts on the result. The worst case is an update at the very ring_ck edge that hands the old values over. That handover must run to its end (the core takes the old values, the ring sees config_get fall, the core sees config_put fall), and a second one then carries the new values. These are five passes, three into the core and two into the ring, so the bound is 9 core cycles and 6 ring_ck cycles, 9 × 24 + 6 × 50 = 516 ns with the core at 24 ns (408 ns at 12 ns). A synchronizer flop that resolves late adds a cycle to its pass, 3 × 24 + 2 × 50 = 172 ns for all five, and a mux swap can stretch one core cycle to 90 ns (see Resets), 66 ns more, which gives 754 ns. The rule for returning hb_ck to 100 MHz reads CR1 1 us after the last update, and the rate-change bit reaches CR1 one core cycle and three hb_ck cycles after the core takes the update, 838 ns at most.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -707,7 +716,7 @@ Idle standard-cell power (hb_cs_n high, DRAM in power-down, clocks running, fast
 Test
 ----
 
-Scan replaces every flop except the mux's four enable flops and the flops of their two reset synchronizers, which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
+Scan replaces every flop except the mux's own flops (four enable flops, seven boot-rate flops and the four flops of the two reset synchronizers), which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
 
 Shift mode is timed with scan_en high and every reset pin inactive, as the tester holds them, so it times scan_in to the first flop of each chain, each link along a chain and the last flop to scan_out, at the 22 ns port budget. The scan flops' D and DE pins and the clock gates' GATE pins are not timed in shift mode, because with scan_en high each flop takes SCD and each gate passes every edge, while the kit's views keep those checks unconditional. The scan flush run shows that every chain shifts. Capture, where scan_en falls for one scan_ck edge and paths between the core, hb_ck and ring_ck trees are captured, is a test mode that the specification does not list, and it is not timed. Its patterns must allow for the skew between the trees.
 
