@@ -173,7 +173,7 @@ The core clock comes from one NAND-NAND stage, built from hand-instantiated kit 
 
 Each PHY enable is a two-flop synchronizer on the falling edge of its own clock. The fast enable is set only while the slow one is clear, and the reverse, so the mux output stops in the low state before the new input is let through. scan_mode forces both PHY enables low. The mux's flops have their own reset synchronizers on the falling edges of dfi_fast and dfi_slow, released from dfi_rst_n, so the mux starts without the core clock.
 
-The mux boots on a copy of the ring's rate bit (fast while the ring itself is in reset). The copy is synchronized by two flops on the falling edge of dfi_fast (ring_fast_meta, ring_fast_sync) and frozen three falling edges after the mux's reset is released (boot_fast_count, boot_rate_slow). The slow side waits for the freeze through a two-flop synchronizer on dfi_slow (boot_slow_meta, boot_slow_done). Neither enable can set before the freeze, so the mux starts on one input whatever the ring does meanwhile. During the core reset the select is this boot copy, and the sequencer's rate register, dfi_frequency and the reported rate load the same copy, so the select does not move when the reset ends. After that the rate register drives the select, and a ring rate that differs from the boot copy is taken by the normal rate-change sequence. The enable flops, the boot-rate flops and the reset synchronizer flops are not scanned.
+The mux boots on a copy of the ring's rate bit (fast while the ring itself is in reset). The copy is synchronized by two flops on the falling edge of dfi_fast (ring_fast_meta, ring_fast_sync) and frozen three falling edges after the mux's reset is released (boot_fast_count, boot_fast_done, boot_rate_slow). The slow side waits for the freeze through a two-flop synchronizer on dfi_slow (boot_slow_meta, boot_slow_done). Neither enable can set before the freeze, so the mux starts on one input whatever the ring does meanwhile. During the core reset the select is this boot copy, and the sequencer's rate register, dfi_frequency and the reported rate load the same copy, so the select does not move when the reset ends. After that the rate register drives the select, and a ring rate that differs from the boot copy is taken by the normal rate-change sequence. The enable flops, the boot-rate flops and the reset synchronizer flops are not scanned.
 
 Root gates and wake rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -716,7 +716,7 @@ Idle standard-cell power (hb_cs_n high, DRAM in power-down, clocks running, fast
 Test
 ----
 
-Scan replaces every flop except the mux's own flops (four enable flops, seven boot-rate flops and the four flops of the two reset synchronizers), which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
+Scan replaces every flop except the mux's own flops (four enable flops, eight boot-rate flops and the four flops of the two reset synchronizers), which stay unscanned because they must run on the PHY clocks in shift mode. Eight chains are stitched: six in the core domain, one in the hb_ck domain and one in the ring_ck domain, so no chain crosses between trees. In shift mode every scanned flop is clocked by scan_ck through the NAND-NAND muxes, and the root gates are open while scan_en is high. The project's scan script flushes a pattern through every chain in simulation.
 
 Shift mode is timed with scan_en high and every reset pin inactive, as the tester holds them, so it times scan_in to the first flop of each chain, each link along a chain and the last flop to scan_out, at the 22 ns port budget. The scan flops' D and DE pins and the clock gates' GATE pins are not timed in shift mode, because with scan_en high each flop takes SCD and each gate passes every edge, while the kit's views keep those checks unconditional. The scan flush run shows that every chain shifts. Capture, where scan_en falls for one scan_ck edge and paths between the core, hb_ck and ring_ck trees are captured, is a test mode that the specification does not list, and it is not timed. Its patterns must allow for the skew between the trees.
 

@@ -57,18 +57,18 @@ module phb_core_clock_mux (
       ring_fast_meta <= 1'b0;
       ring_fast_sync <= 1'b0;
       boot_fast_count <= '0;
+      boot_fast_done <= 1'b0;
       boot_rate_slow <= 1'b0;
     end else begin
       ring_fast_meta <= ring_rate_slow;
       ring_fast_sync <= ring_fast_meta;
       if (!boot_fast_done) begin
         boot_fast_count <= boot_fast_count + 1'b1;
+        boot_fast_done <= (boot_fast_count == 2'd2);
         boot_rate_slow <= ring_fast_sync;
       end
     end
   end
-
-  assign boot_fast_done = (boot_fast_count == 2'd3);
 
   always_ff @(negedge dfi_slow or negedge slow_rst_n) begin
     if (!slow_rst_n) begin
