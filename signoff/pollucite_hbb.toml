@@ -104,22 +104,34 @@ to = ["u_fe.u_registers.u_clear_overflow_sync.meta"]
 reason = "the ring's clear_overflow bit is a level, taken into hb_ck by a two-flop synchronizer"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_ring.config_q"]
+to = ["u_clocks.u_core_mux.ring_fast_meta"]
+reason = "the ring's rate bit is taken into dfi_fast by a two-flop synchronizer, whose output the boot rate copies until it freezes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_mux.boot_fast_done"]
+to = ["u_clocks.u_core_mux.boot_slow_meta"]
+reason = "the boot rate's freeze is taken into dfi_slow by a two-flop synchronizer before the slow enable may set"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clocks.u_core_mux.boot_rate_slow"]
 to = ["u_dram_ctl.sel_slow", "u_dram_ctl.rate_slow", "u_dram_ctl.frequency_slow"]
-reason = "the ring's rate bit loads the rate registers only while the core reset holds them, through their asynchronous load; from the synchronized release on they hold their own value"
+reason = "the boot rate freezes three falling edges of dfi_fast after the mux's reset release, before either enable can set and so before the core clock's first edge, and holds until dfi_rst_n stops the core clock again; the rate registers load it only while the core reset holds them"
 
 [[crossing]]
 scheme = "other"
-from = ["u_dram_ctl.sel_slow", "u_ring.config_q[0]"]
+from = ["u_dram_ctl.sel_slow", "u_clocks.u_core_mux.boot_rate_slow", "u_clocks.u_core_reset.rst_n"]
 to = ["u_clocks.u_core_mux.en_fast_meta", "u_clocks.u_core_mux.en_slow_meta"]
-reason = "the clock mux's select is the sequencer's rate, or the ring's rate while the core is in reset; at the reset's release both hold the same value, and the rate changes only in the rate-change sequence, with the DRAM in self-refresh, so each PHY clock's enable synchronizer sees one clean edge"
+reason = "the clock mux's select is the frozen boot rate while the core is in reset and the sequencer's rate after it; the rate loads the boot rate during the reset, so the select keeps its value when the reset ends, and the rate changes only in the rate-change sequence with both enables settled, so each PHY clock's enable synchronizer sees one clean edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocks.u_core_mux.mux_fast_active", "u_clocks.u_core_mux.mux_slow_active"]
 to = ["u_clocks.u_core_mux.en_fast_meta", "u_clocks.u_core_mux.en_slow_meta", "u_dram_ctl.u_sync_fast_active.meta", "u_dram_ctl.u_sync_slow_active.meta"]
-gated_by = ["u_dram_ctl.sel_slow", "u_ring.config_q[0]", "u_clocks.u_core_reset.rst_n"]
+gated_by = ["u_dram_ctl.sel_slow", "u_clocks.u_core_mux.boot_rate_slow", "u_clocks.u_core_mux.boot_slow_done", "u_clocks.u_core_reset.rst_n"]
 reason = "each PHY clock's mux enable is synchronized on that clock's falling edge from the other enable and the select, which is the clock mux's select; the sequencer reads both enables through two-flop synchronizers"
 
 [[crossing]]
@@ -147,8 +159,28 @@ reason = "the ring holds the configuration word still while config_put is raised
 
 [[crossing]]
 scheme = "reset"
-from = ["dfi_rst_n", "hb_rst_n", "ring_rst_n", "u_clocks.u_core_reset.rst_n"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+from = ["hb_rst_n"]
+to = ["u_clocks.u_hb_reset.meta", "u_clocks.u_hb_reset.rst_n", "u_clocks.u_hb_link_reset.meta", "u_clocks.u_hb_link_reset.q"]
+reason = "hb_rst_n asserts the hb_ck resets at once, with everything else on hb_ck, and is released through their two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["dfi_rst_n"]
+to = ["u_clocks.u_core_reset.meta", "u_clocks.u_core_reset.rst_n", "u_clocks.u_core_link_reset.meta", "u_clocks.u_core_link_reset.q",
+      "u_clocks.u_core_mux.u_fast_reset.meta", "u_clocks.u_core_mux.u_fast_reset.rst_n", "u_clocks.u_core_mux.u_slow_reset.meta", "u_clocks.u_core_mux.u_slow_reset.rst_n"]
+reason = "dfi_rst_n asserts the core resets and the mux resets at once, which stops the core clock, and is released through their two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clocks.u_ring_reset.meta", "u_clocks.u_ring_reset.rst_n"]
+reason = "ring_rst_n asserts the ring_ck reset at once and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hb_rst_n", "dfi_rst_n"]
+to = ["u_clocks.u_core_link_reset.meta", "u_clocks.u_hb_link_reset.meta"]
+reason = "the far side's reset pin asserts each link reset through a two-flop synchronizer on the near side's free-running clock"
 
 # Register names
 # Synthesis maps the prefetch tag array as three banks of sixteen lines, whose bit names
