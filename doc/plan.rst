@@ -299,7 +299,7 @@ Each reset pin asserts the resets of its own domain at once and releases them th
 
 A reset on either side of the boundary therefore resets both sides of every FIFO through the link resets. The side in the pin's own domain empties at once, and the far side within two cycles of its clock: hb_ck, which runs during resets, or the always-on core clock, which runs whenever the core is out of reset and stops only for a mux swap. Each reset pin must stay low for at least 200 ns, which lets the far side's synchronizer see hb_rst_n and dfi_rst_n. During a swap the core clock can go 66 ns between rising edges, or 90 ns when an enable synchronizer resolves late, so two core edges follow the pin's fall within 90 + 24 = 114 ns, and a third, for a link synchronizer flop that resolves late, within 138 ns. Three hb_ck edges come within 60 ns. While one side is in reset the other side sees the FIFO as full (writer) or empty (reader).
 
-The side in the pin's own domain clears its FIFO pointers at once, and the far side's pointer synchronizers may take the jump to zero in the middle of a Gray step. The far side's link synchronizer samples the pin itself, while the pointers change only after the pin has passed the near side's reset buffers and the pointer flops, so the link synchronizer takes the reset at the same far-side edge as the pointer synchronizers take the new pointer, or earlier. The far side then reads the FIFO as empty or full from the cycle in which the changed pointer could first reach its logic. This ordering holds while the delay from the pin to the near side's pointer flops exceeds the clock skew by which the far side's pointer synchronizers can run late against its link synchronizer. The run record gives both figures for the layout. Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
+The side in the pin's own domain clears its FIFO pointers at once, and the far side's pointer synchronizers may take the jump to zero in the middle of a Gray step. The far side's link synchronizer samples the pin itself, while the pointers change only after the pin has passed the near side's reset buffers and the pointer flops, so the link synchronizer takes the reset at the same far-side edge as the pointer synchronizers take the new pointer, or earlier. The far side then reads the FIFO as empty or full from the cycle in which the changed pointer could first reach its logic. This ordering holds while the delay from the pin to the near side's pointer flops exceeds the clock skew by which the far side's pointer synchronizers can run late against its link synchronizer. ``make link-reset-order`` reads both on the layout in fast and slow mode at ss and ff, and requires the difference to exceed 0.05 ns for the synchronizer's capture window. Each command and read-return entry carries a two-bit transaction tag, so neither the tail of a write burst nor the data of an abandoned fill can be paired with a later transaction.
 
 hb_rst_n alone resets the front end's registers (CR0 returns to 8FEC, the overflow bit clears) and both link resets. The core drops the command in progress, stops any read and discards write entries of the old transaction. A fill already requested runs to its end and installs its line, because the DRAM data is still valid. Dirty lines stay in the write-combining buffer and drain as usual. If the core branches are gated at the time, the core link reset still empties the core side of each FIFO within two core cycles, because its synchronizer runs on the always-on core clock and it clears the FIFO flops asynchronously, and it opens the core branches until it is released. In those two cycles the dispatcher may still pass write entries that it already sees, and the entries left in the write data FIFO are lost. Register transactions work while only the link is in reset. The host rule for the first transaction after a reset is given in the interface document.
 

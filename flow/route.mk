@@ -199,6 +199,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) $(FINAL_NETLIST) DB=$(FINAL_DB) && $(MAKE) fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) mux-gating DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) link-reset-order DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) views || status=1; \
 	echo "signoff: own checks and sign-off run exit $$status"; \
 	exit $$status

@@ -36,3 +36,36 @@ mux-gating-case: scripts/mux_gating.tcl $(MUX_GATING_SDC) $(MUX_GATING_CASE)
 	grep -E "^(mux-gating:|Error|\[ERROR)" $$log; \
 	test $$status -eq 1 && \
 	  grep -q "^mux-gating: FAIL u_clocks.u_core_mux.u_nand_fast.u_nand: clock gating hold slack .* is negative" $$log
+
+# link reset order
+# In each mode and corner, the far side's link synchronizer must take a reset pin no later
+# than its pointer synchronizers take the near side's pointer jump.
+LINK_ORDER_DIR := $(BUILD)/linkorder
+LINK_ORDER_RUNS := fast:ss fast:ff slow:ss slow:ff
+LINK_ORDER_OPENROAD := openroad -no_init -threads 1 -exit
+
+.PHONY: link-reset-order link-reset-order-case
+
+link-reset-order: scripts/link_reset_order.tcl constraints/fast.sdc constraints/slow.sdc
+	@mkdir -p $(LINK_ORDER_DIR)
+	@status=0; \
+	for run in $(LINK_ORDER_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(LINK_ORDER_DIR)/$$mode-$$corner.log; \
+	  LINK_ORDER_DB=$(DB) LINK_ORDER_SDC=constraints/$$mode.sdc LINK_ORDER_CORNER=$$corner LINK_ORDER_SPEF=$(SPEF) \
+	    $(LINK_ORDER_OPENROAD) scripts/link_reset_order.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(link-reset-order:|Error|\[ERROR)" $$log | sed "s/^link-reset-order:/link-reset-order: $$mode/"; \
+	  grep -q "^link-reset-order: PASS $$corner$$" $$log || status=1; \
+	done; \
+	exit $$status
+
+# The case loads the clock nets of the read-return FIFO's core pointer synchronizers with 8 pF,
+# which must fail the hb_rst_n order.
+LINK_ORDER_CASE := tests/cases/link_reset_order_late_pointer_clock.sdc
+
+link-reset-order-case: scripts/link_reset_order.tcl $(LINK_ORDER_CASE)
+	@mkdir -p $(LINK_ORDER_DIR)
+	@log=$(LINK_ORDER_DIR)/case.log; \
+	LINK_ORDER_DB=$(DB) LINK_ORDER_SDC=$(LINK_ORDER_CASE) LINK_ORDER_CORNER=ss \
+	  $(LINK_ORDER_OPENROAD) scripts/link_reset_order.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(link-reset-order:|Error|\[ERROR)" $$log; \
+	test $$status -eq 1 && grep -q "^link-reset-order: FAIL hb_rst_n margin .* is under" $$log
