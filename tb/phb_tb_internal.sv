@@ -139,6 +139,17 @@ module phb_tb_internal;
         !pollucite_hbb_tb.dut.u_wcb.u_tags.load_write_same)
       entries_at_allocation++;
 
+  // Both inputs of the core clock mux enabled at once would give short phases
+  int mux_overlaps = 0;
+
+  always @(posedge pollucite_hbb_tb.dut.u_clocks.u_core_mux.en_fast_q or
+           posedge pollucite_hbb_tb.dut.u_clocks.u_core_mux.en_slow_q)
+    if (pollucite_hbb_tb.dut.u_clocks.u_core_mux.en_fast_q && pollucite_hbb_tb.dut.u_clocks.u_core_mux.en_slow_q) begin
+      mux_overlaps++;
+      if (mux_overlaps <= 4)
+        fail("internal: both enables of the core clock mux are set");
+    end
+
   // The directed tests of short_reads, coherence and rate must reach their alignments
   final begin
     $display("internal: %0d tag checks at edge 14, %0d entries of an earlier transaction with the same tag",
@@ -147,6 +158,7 @@ module phb_tb_internal;
     $display("internal: %0d misses met an invalidation, on %0d different prefetch lines", miss_cancels,
              cancelled_lines.size());
     $display("internal: %0d write entries accepted while the entry before took a new line", entries_at_allocation);
+    $display("internal: %0d times both core clock mux enables were set", mux_overlaps);
     if (tag_checks == 0)
       $display("internal: FAIL no tag check was made");
     if (test_name == "short_reads" && l6_alignments == 0)

@@ -47,12 +47,30 @@ module phb_tb_phy (
   int acknowledge_cycles = 4;
   int relock_cycles = 40;
 
+  // With boot_rate_free set, the boot rate is not given by the bench but taken from the clock on which
+  // dfi_reset_n rises, and dfi_frequency must agree with it
+  bit boot_rate_free = 0;
+
   localparam realtime REFRESH_LIMIT_NS = 2 * 7800.0;
+
+  // DDR3 write recovery and turnaround in DLL-off mode with CL = CWL = 6 and BL8, in DRAM clocks or ns.
+  // A DFI command on phase 0 of core cycle c is at DRAM clock 2c.
+  localparam int DRAM_CWL = 6;
+  localparam int DRAM_BURST = 4;
+  localparam realtime DRAM_T_WR_NS = 15.0;
+  localparam realtime DRAM_T_WTR_NS = 7.5;
+  localparam int DRAM_T_WTR_MIN = 4;
 
   // PHY state
   typedef enum logic [2:0] {IN_RESET, BOOTING, READY, CHANGE_REQUESTED, CHANGE_LOW, RELOCKING} phy_state_t;
   phy_state_t phy_state = IN_RESET;
   bit slow = 0;
+  bit rate_known = 1;
+  bit frequency_wrong = 0;
+  realtime reset_n_rise = -1.0;
+  realtime fast_rise = 0;
+  realtime slow_rise = 0;
+  realtime reset_fall = 0;
   bit new_slow = 0;
   bit window = 0;
   bit changing = 0;
@@ -71,15 +89,16 @@ module phb_tb_phy (
   bit in_self_refresh = 0;
   longint power_down_exit = -1000;
   longint self_refresh_exit = -1000;
+  bit refresh_owed = 0;
   bit row_open [8];
   logic [12:0] open_row [8];
   longint activated [8];
   longint precharged [8];
   longint read_at [8];
-  longint write_end [8];
+  longint written [8];
   longint activates [4];
   longint last_column = -100;
-  longint last_write_end = -100;
+  longint last_write = -100;
   longint refreshed = -100;
   realtime last_refresh_ns = 0;
   bit refresh_overdue = 0;
@@ -98,6 +117,9 @@ module phb_tb_phy (
   realtime fill_start_ns [int];
   realtime refresh_times [$];
   realtime power_down_ns = 0;
+  realtime self_refresh_entry_ns = 0;
+  int write_read_closest = 1000;
+  int write_precharge_closest = 1000;
   realtime sector_write_ns [int];
   realtime sector_read_ns [int];
   int fill_log_line [$];
@@ -137,8 +159,9 @@ module phb_tb_phy (
       activated[b] = -100;
       precharged[b] = -100;
       read_at[b] = -100;
-      write_end[b] = -100;
+      written[b] = -100;
     end
+    last_write = -100;
     for (int i = 0; i < 4; i++)
       activates[i] = -100;
     clear_schedule();
@@ -149,6 +172,8 @@ module phb_tb_phy (
     fill_reads = 0;
     window = 0;
     changing = 0;
+    refresh_owed = 0;
+    frequency_wrong = 0;
   endfunction
 
   function automatic void clear_schedule();
@@ -180,17 +205,44 @@ module phb_tb_phy (
 
   always @(posedge dfi_rst_n) begin
     slow = boot_slow;
+    rate_known = !boot_rate_free;
     phy_state = BOOTING;
     count = 0;
   end
 
+  always @(posedge dfi_reset_n_p0) reset_n_rise = $realtime;
+
   always @(negedge dfi_fast)
-    if (dfi_rst_n && phy_state != IN_RESET && (!slow || window))
+    if (dfi_rst_n && phy_state != IN_RESET && !rate_known)
+      find_boot_rate();
+    else if (dfi_rst_n && phy_state != IN_RESET && (!slow || window))
       step(1'b0);
 
   always @(negedge dfi_slow)
-    if (dfi_rst_n && phy_state != IN_RESET && (slow || window))
+    if (dfi_rst_n && phy_state != IN_RESET && !rate_known)
+      find_boot_rate();
+    else if (dfi_rst_n && phy_state != IN_RESET && (slow || window))
       step(1'b1);
+
+  // The core leaves reset on the clock that the mux started with, and dfi_reset_n rises on that clock's edge.
+  // The two PHY clocks never rise together, so the first falling edge after it tells which one it was.
+  function automatic void find_boot_rate();
+    if (!dfi_reset_n_p0)
+      return;
+    if (reset_n_rise == fast_rise) begin
+      slow = 0;
+    end else if (reset_n_rise == slow_rise) begin
+      slow = 1;
+    end else begin
+      fail("dfi_reset_n rose away from a rising edge of either PHY clock");
+      slow = dfi_frequency[0];
+    end
+    rate_known = 1;
+    if (dfi_frequency[0] != slow) begin
+      fail($sformatf("dfi_reset_n rose on %s with dfi_frequency = %0d", slow ? "dfi_slow" : "dfi_fast", dfi_frequency));
+      frequency_wrong = 1;
+    end
+  endfunction
 
   // one core cycle, sampled in its middle; inputs for this cycle are driven here too
   function automatic void step(bit from_slow);
@@ -209,6 +261,7 @@ module phb_tb_phy (
       return;
     end
     check_phases();
+    check_frequency();
 
     case (phy_state)
       BOOTING: begin
@@ -302,6 +355,31 @@ module phb_tb_phy (
       fail("DFI output unknown after reset");
   endfunction
 
+  // Out of a frequency change, dfi_frequency names the clock that the DFI runs on
+  function automatic void check_frequency();
+    bit wrong;
+    wrong = dfi_reset_n_p0 && !dfi_init_start && (phy_state == BOOTING || phy_state == READY) &&
+            dfi_frequency != 5'(slow);
+    if (wrong && !frequency_wrong)
+      fail($sformatf("dfi_frequency = %0d while the DFI runs on %s", dfi_frequency, slow ? "dfi_slow" : "dfi_fast"));
+    frequency_wrong = wrong;
+  endfunction
+
+  // DDR3 write recovery and write-to-read turnaround, counted in DRAM clocks from the WR command
+  function automatic int dram_clock_ns();
+    return slow ? 12 : 6;
+  endfunction
+
+  function automatic int write_recovery_clocks();
+    return DRAM_CWL + DRAM_BURST + int'($ceil(DRAM_T_WR_NS / dram_clock_ns()));
+  endfunction
+
+  function automatic int write_to_read_clocks();
+    int turnaround;
+    turnaround = int'($ceil(DRAM_T_WTR_NS / dram_clock_ns()));
+    return DRAM_CWL + DRAM_BURST + (turnaround > DRAM_T_WTR_MIN ? turnaround : DRAM_T_WTR_MIN);
+  endfunction
+
   function automatic void drive_return();
     int slot;
     slot = int'(cycle % 16);
@@ -339,9 +417,12 @@ module phb_tb_phy (
       cke_last = cke;
       if (!cke) begin
         if (name == "REF") begin
+          if (refresh_owed)
+            fail("self-refresh entered with no REF since the last self-refresh exit");
           refresh_checks();
           in_self_refresh = 1;
           self_refreshes++;
+          self_refresh_entry_ns = $realtime;
           return;
         end
         if (name != "NOP")
@@ -361,6 +442,7 @@ module phb_tb_phy (
       end else if (in_self_refresh) begin
         in_self_refresh = 0;
         self_refresh_exit = cycle;
+        refresh_owed = 1;
         last_refresh_ns = $realtime;
         refresh_overdue = 0;
       end else begin
@@ -416,14 +498,17 @@ module phb_tb_phy (
         last_column = cycle;
         last_access_ns = $realtime;
         if (name == "RD") begin
-          if (cycle - last_write_end < T_WTR)
-            fail($sformatf("RD %0d cycles after write data, tWTR is %0d", cycle - last_write_end, T_WTR));
+          if (2 * (cycle - last_write) < write_to_read_clocks())
+            fail($sformatf("RD %0d DRAM clocks after WR, CWL + 4 + tWTR is %0d", 2 * (cycle - last_write),
+                           write_to_read_clocks()));
+          if (cycle - last_write < write_read_closest)
+            write_read_closest = int'(cycle - last_write);
           read_at[bank] = cycle;
           sector_read_ns[int'(host_address(bank, dfi_address_p0[9:0]) >> 3)] = $realtime;
           schedule_read(host_address(bank, dfi_address_p0[9:0]));
         end else begin
-          write_end[bank] = cycle + 3;
-          last_write_end = cycle + 3;
+          written[bank] = cycle;
+          last_write = cycle;
           sector_write_ns[int'(host_address(bank, dfi_address_p0[9:0]) >> 3)] = $realtime;
           schedule_write(host_address(bank, dfi_address_p0[9:0]));
         end
@@ -456,8 +541,11 @@ module phb_tb_phy (
       fail($sformatf("PRE bank %0d %0d cycles after ACT, tRAS is %0d", b, cycle - activated[b], T_RAS));
     if (cycle - read_at[b] < T_RTP)
       fail($sformatf("PRE bank %0d %0d cycles after RD, tRTP is %0d", b, cycle - read_at[b], T_RTP));
-    if (cycle - write_end[b] < T_WR)
-      fail($sformatf("PRE bank %0d %0d cycles after write data, tWR is %0d", b, cycle - write_end[b], T_WR));
+    if (2 * (cycle - written[b]) < write_recovery_clocks())
+      fail($sformatf("PRE bank %0d %0d DRAM clocks after WR, CWL + 4 + tWR is %0d", b, 2 * (cycle - written[b]),
+                     write_recovery_clocks()));
+    if (cycle - written[b] < write_precharge_closest)
+      write_precharge_closest = int'(cycle - written[b]);
     row_open[b] = 0;
     precharged[b] = cycle;
   endfunction
@@ -476,6 +564,7 @@ module phb_tb_phy (
     refreshed = cycle;
     last_refresh_ns = $realtime;
     refresh_overdue = 0;
+    refresh_owed = 0;
     refreshes++;
     refresh_times.push_back($realtime);
   endfunction
@@ -579,9 +668,6 @@ module phb_tb_phy (
 
   // DFI outputs change only at rising edges of the selected PHY clock, or when dfi_rst_n asserts.
   // The core clock stops in reset, so outputs without a reset (dfi_frequency) hold their value.
-  realtime fast_rise = 0;
-  realtime slow_rise = 0;
-  realtime reset_fall = 0;
   always @(posedge dfi_fast) fast_rise = $realtime;
   always @(posedge dfi_slow) slow_rise = $realtime;
   always @(negedge dfi_rst_n) reset_fall = $realtime;
@@ -589,7 +675,10 @@ module phb_tb_phy (
            or dfi_cke_p0 or dfi_odt_p0 or dfi_reset_n_p0 or dfi_wrdata_en_p0 or dfi_wrdata_p0 or dfi_wrdata_p1
            or dfi_rddata_en_p0 or dfi_init_start or dfi_frequency)
     if (dfi_rst_n && phy_state != IN_RESET && $realtime != reset_fall && !(window || changing) &&
-        $realtime != (slow ? slow_rise : fast_rise))
+        !rate_known && $realtime != slow_rise && $realtime != fast_rise)
+      fail("DFI output changed away from a rising edge of either PHY clock before the boot rate is known");
+    else if (dfi_rst_n && phy_state != IN_RESET && $realtime != reset_fall && !(window || changing) &&
+             rate_known && $realtime != (slow ? slow_rise : fast_rise))
       fail($sformatf("DFI output changed away from a rising edge of %s", slow ? "dfi_slow" : "dfi_fast"));
     else if (!dfi_rst_n && $realtime != reset_fall)
       fail("DFI output changed while dfi_rst_n is low");

@@ -1510,6 +1510,190 @@ module pollucite_hbb_tb;
     read_memory(line_address(lines[2], 44), 8, 1'b0, 1'b1);
   endtask
 
+  // A drain's WR closely followed by the fill's first RD of the same sector, and by the PRE that opens the
+  // next row of its bank for a fill. The PHY model holds both to the DDR3 spacing, and the cases must bring
+  // the two commands within two core cycles of the shortest legal spacing.
+  task automatic write_spacing_cases(int row, string rate);
+    int reached;
+    for (int i = 0; i < 4; i++) begin
+      int line;
+      logic [25:0] ha;
+      line = line_at(row, i, 2 * i + 1);
+      ha = line_address(line, 9 + 13 * i);
+      u_phy.write_read_closest = 1000;
+      write_memory(ha, 1);
+      read_memory(ha, 8);
+      note($sformatf("write_spacing %s: fill's RD %0d core cycles after the drain's WR", rate,
+                     u_phy.write_read_closest));
+      if (u_phy.write_read_closest > 9)
+        fail($sformatf("write_spacing %s: the fill's RD came %0d core cycles after the drain's WR, more than 9", rate,
+                       u_phy.write_read_closest));
+    end
+
+    // The fill of row r + 1 must come right behind the drain of row r in the same bank. A fill request
+    // goes ahead of a drain that is not yet queued, and the drain waits a few cycles after the write, so the
+    // chip-select high time before the read steps the fill request along the drain. In the second half
+    // row r + 1 is written first, and is open when row r is drained.
+    reached = 0;
+    for (int i = 0; i < 16; i++) begin
+      int line;
+      line = line_at(row + 2 * (i / 8), i % 8, 8 + i % 8);
+      u_phy.write_precharge_closest = 1000;
+      if (i >= 8)
+        write_memory(line_address(line + 128, 33), 1);
+      write_memory(line_address(line, 20), 1, 1'b0, 1'b0, 4 + 2 * (i % 8) + i / 8);
+      read_memory(line_address(line + 128, 32), 8);
+      if (u_phy.write_precharge_closest <= 9)
+        reached++;
+    end
+    note($sformatf("write_spacing %s: PRE within 9 core cycles of a WR to its bank in %0d of 16 attempts", rate,
+                   reached));
+    if (reached == 0)
+      fail($sformatf("write_spacing %s: no fill's PRE came right behind a drain to the same bank", rate));
+  endtask
+
+  // WR to RD and WR to PRE at both rates, with power-down enabled and no prefetch
+  task automatic test_write_spacing();
+    boot();
+    write_spacing_cases(180, "fast");
+    set_hb_period(20.0);
+    u_ring.write_config(CONFIG_SLOW);
+    wait_rate(1, 0, 30000.0);
+    settle_status(1, 0);
+    write_spacing_cases(190, "slow");
+    for (int i = 0; i < 4; i++)
+      read_memory(line_address(line_at(180, i, 2 * i + 1), 0), 64);
+  endtask
+
+  // Poll CR1 with no pause until it shows the rate and no change in progress
+  task automatic wait_reported(bit slow, realtime limit);
+    logic [15:0] cr1;
+    realtime deadline;
+    deadline = $realtime + limit;
+    cr1 = {15'd0, !slow};
+    while ((cr1[0] != slow || cr1[1]) && $realtime < deadline)
+      read_register(RA_CR1, 1, cr1);
+    if (cr1[0] != slow || cr1[1])
+      fail($sformatf("rate change to %s not reported within %0.0f ns", slow ? "slow" : "fast", limit));
+  endtask
+
+  // Each change of rate is asked for as soon as CR1 reports the one before, so the DRAM has had no
+  // periodic refresh since it left self-refresh when it is parked again
+  task automatic test_rate_return();
+    int line;
+    int changes;
+    realtime reported_ns;
+    bit targets [4];
+    line = line_at(140, 3, 5);
+    targets = '{1, 0, 1, 0};
+    boot();
+    write_line(line);
+    idle(600.0);
+    read_memory(line_address(line, 0), 64);
+    set_hb_period(20.0);
+    expect_status(4'b0000, 4'b0000);
+    changes = u_phy.changes_done;
+    reported_ns = -1.0;
+    foreach (targets[i]) begin
+      u_ring.write_config(targets[i] ? CONFIG_SLOW : CONFIG_DEFAULT);
+      wait_reported(targets[i], 60000.0);
+      if (u_phy.changes_done != changes + i + 1 || u_phy.slow != targets[i])
+        fail($sformatf("rate_return: PHY made %0d changes and is %s after request %0d", u_phy.changes_done - changes,
+                       u_phy.slow ? "slow" : "fast", i + 1));
+      if (reported_ns >= 0.0) begin
+        note($sformatf("rate_return: self-refresh entry %0.0f ns after the previous change was reported",
+                       u_phy.self_refresh_entry_ns - reported_ns));
+        if (u_phy.self_refresh_entry_ns - reported_ns > 7800.0)
+          fail("rate_return: a whole refresh interval passed between the report and the next self-refresh entry");
+      end
+      reported_ns = $realtime;
+    end
+    set_hb_period(fast_period);
+    settle_status(0, 0);
+    read_memory(line_address(line, 17), 64);
+    write_memory(line_address(line + 1, 40), 6);
+    idle(600.0);
+    read_memory(line_address(line + 1, 38), 10);
+  endtask
+
+  // The ring holds slow across a dfi_rst_n of 700 ns, and either an update to fast or a ring reset lands at
+  // the given offset after the release. The ring's slow update lands inside the reset.
+  int boots_fast = 0;
+  int boots_slow = 0;
+  realtime ring_update_ns = 0.0;
+
+  always @(posedge ring_ck)
+    if (ring_update && !ring_shift)
+      ring_update_ns = $realtime;
+
+  task automatic boot_rate_case(bit ring_reset, int offset);
+    realtime release_ns;
+    realtime update_ns;
+    int line;
+    line = line_at(160 + offset % 32, offset % 8, offset % 16);
+    u_ring.cycles(1);
+    fork
+      begin
+        u_ring.write_config(CONFIG_SLOW);
+        if (!ring_reset)
+          u_ring.write_config(CONFIG_DEFAULT);
+      end
+      begin
+        #(ring_reset ? 225.3 : 225.0 - offset);
+        dram_reset_begin();
+        #700;
+        dfi_rst_n = 1'b1;
+        release_ns = $realtime;
+        if (ring_reset) begin
+          #(offset);
+          ring_rst_n = 1'b0;
+        end
+      end
+    join
+    update_ns = ring_update_ns - release_ns;
+    if (ring_reset ? (update_ns > -1.0 || update_ns < -699.0) : (update_ns > offset + 0.01 || update_ns < offset - 0.01))
+      fail($sformatf("bench: last ring update %0.1f ns after the release", update_ns));
+
+    // A ring reset alone leaves the core on its last configuration, so the ring is updated to fast after it
+    if (ring_reset) begin
+      #60;
+      release_ring_reset();
+      u_ring.write_config(CONFIG_DEFAULT);
+    end
+    u_host.cycles(3);
+    wait_ready();
+    if (u_phy.slow)
+      boots_slow++;
+    else
+      boots_fast++;
+    wait_rate(0, 0, 40000.0);
+    if (u_phy.slow || u_phy.changing || dfi_frequency != 5'd0)
+      fail($sformatf("%s: offset %0d ns: PHY on %s, dfi_frequency = %0d after the change to fast", test_name, offset,
+                     u_phy.slow ? "dfi_slow" : "dfi_fast", dfi_frequency));
+    u_ring.check_status(4'b1000, 4'b1111);
+
+    // The read waits until the write has drained, to keep clear of the WR to RD spacing
+    write_memory(line_address(line, 21), 3);
+    idle(600.0);
+    read_memory(line_address(line, 20), 5);
+  endtask
+
+  task automatic test_boot_rate(bit ring_reset);
+    boot();
+    set_hb_period(20.0);
+    expect_status(4'b0000, 4'b0000);
+    u_phy.boot_rate_free = 1;
+    u_phy.boot_cycles = 8;
+    u_phy.relock_cycles = 8;
+    for (int offset = 0; offset <= 200; offset++)
+      boot_rate_case(ring_reset, offset);
+    note($sformatf("%s: the DRAM came up %0d times on dfi_fast and %0d times on dfi_slow", test_name, boots_fast,
+                   boots_slow));
+    if (boots_fast == 0 || boots_slow == 0)
+      fail($sformatf("%s: every case came up on one clock, so the offsets did not cross the boot-rate sampling",
+                     test_name));
+  endtask
+
   // Did the refresh come after the fill of L, before the write to L+1, and ahead of any fill of L+1?
   function automatic bit prefetch_behind_refresh(int from, int line, realtime write_done);
     realtime line_end;
@@ -1772,7 +1956,7 @@ module pollucite_hbb_tb;
     void'($urandom(seed));
     limit = 5.0e5;
     if (!$value$plusargs("watchdog_us=%f", limit))
-      limit = test_name == "rate" ? 2.0e6 : 5.0e5;
+      limit = test_name == "rate" ? 2.0e6 : test_name.substr(0, 3) == "boot" ? 1.0e7 : 5.0e5;
     else
       limit = limit * 1000.0;
     fork
@@ -1795,6 +1979,10 @@ module pollucite_hbb_tb;
       "rate": test_rate();
       "slow_boot": test_slow_boot();
       "coherence": test_coherence();
+      "write_spacing": test_write_spacing();
+      "rate_return": test_rate_return();
+      "boot_update": test_boot_rate(1'b0);
+      "boot_ring_reset": test_boot_rate(1'b1);
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase

@@ -26,8 +26,6 @@ package phb_pkg;
   localparam int T_RRD = 2;
   localparam int T_FAW = 5;
   localparam int T_CCD = 2;
-  localparam int T_WR = 2;
-  localparam int T_WTR = 2;
   localparam int T_RTP = 2;
   localparam int T_RFC = 10;
   localparam int T_XP = 2;
@@ -35,6 +33,13 @@ package phb_pkg;
   localparam int T_XS = 256;
   localparam int T_REFI_FAST = 650;
   localparam int T_REFI_SLOW = 325;
+
+  // Write recovery and turnaround in DRAM clocks, DLL-off mode with CL = CWL = 6
+  // tWR is 15 ns, three clocks of 6 ns, and tWTR is four clocks at both rates.
+  localparam int DRAM_CWL = 6;
+  localparam int DRAM_BURST = 4;
+  localparam int DRAM_T_WR = 3;
+  localparam int DRAM_T_WTR = 4;
 
   // maintenance operations
   localparam logic [2:0] MAINT_REFRESH = 3'd0;
