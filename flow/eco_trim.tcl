@@ -645,12 +645,44 @@ puts "Fast mode after the trim:"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-# A diode that antenna repair put beside a tie cell breaks the tie's padding, and moving
-# either would break routed wires, so the check leaves the padding out. The final stage
-# lists such pairs, and sign-off's DRC judges them.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+
+# A diode that antenna repair put beside a tie cell breaks the tie's padding, which the
+# placement checks of the later ECO sessions hold. The diode is removed and its net routed
+# again below, with the antenna rounds of that route.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties {}
+set diodes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sky130_fd_sc_hd__conb_1"} {
+    lappend ties $inst
+  } elseif {[string match sky130_fd_sc_hd__diode_* $master]} {
+    lappend diodes $inst
+  }
+}
+set removed_diodes 0
+foreach diode $diodes {
+  set box [$diode getBBox]
+  foreach tie $ties {
+    set tie_box [$tie getBBox]
+    if {[$box yMin] == [$tie_box yMin] && [$box xMax] > [$tie_box xMin] - $site_width &&
+        [$box xMin] < [$tie_box xMax] + $site_width} {
+      foreach iterm [$diode getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set extra_nets [$net getName] 1
+        }
+      }
+      puts "Diode [$diode getName] beside tie [$tie getName] removed"
+      odb::dbInst_destroy $diode
+      incr removed_diodes
+      break
+    }
+  }
+}
+puts "Diodes beside tie cells removed: $removed_diodes"
+
 check_placement -verbose
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Every net of a trimmed cell loses its wires, since the weaker cell's pins lie elsewhere.
 set changed_nets {}
