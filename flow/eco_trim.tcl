@@ -661,6 +661,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed_diodes 0
+set freed_names {}
 foreach diode $diodes {
   set box [$diode getBBox]
   foreach tie $ties {
@@ -674,6 +675,7 @@ foreach diode $diodes {
         }
       }
       puts "Diode [$diode getName] beside tie [$tie getName] removed"
+      lappend freed_names [$diode getName]
       odb::dbInst_destroy $diode
       incr removed_diodes
       break
@@ -681,6 +683,23 @@ foreach diode $diodes {
   }
 }
 puts "Diodes beside tie cells removed: $removed_diodes"
+
+# Antenna repair names a new diode after the count of diodes, so the diodes with the
+# highest numbers take the freed names, and that name is free again.
+foreach name $freed_names {
+  set highest ""
+  set highest_index -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] match index] && $index > $highest_index} {
+      set highest $inst
+      set highest_index $index
+    }
+  }
+  if {$highest ne "" && [regexp {^ANTENNA_([0-9]+)$} $name match freed_index] && $highest_index > $freed_index} {
+    puts "Diode [$highest getName] renamed $name"
+    $highest rename $name
+  }
+}
 
 check_placement -verbose
 
