@@ -103,10 +103,6 @@
       "+test=rate",
       "+test=slow_boot",
       "+test=coherence",
-      "+test=write_spacing",
-      "+test=rate_return",
-      "+test=boot_update",
-      "+test=boot_ring_reset",
       "+test=random +seed=1",
       "+test=random +seed=2 +transactions=300"
     ]

@@ -1679,6 +1679,8 @@ module pollucite_hbb_tb;
   endtask
 
   task automatic test_boot_rate(bit ring_reset);
+    boots_fast = 0;
+    boots_slow = 0;
     boot();
     set_hb_period(20.0);
     expect_status(4'b0000, 4'b0000);
@@ -1956,7 +1958,7 @@ module pollucite_hbb_tb;
     void'($urandom(seed));
     limit = 5.0e5;
     if (!$value$plusargs("watchdog_us=%f", limit))
-      limit = test_name == "rate" ? 2.0e6 : test_name.substr(0, 3) == "boot" ? 1.0e7 : 5.0e5;
+      limit = test_name == "rate" ? 4.0e6 : test_name == "slow_boot" ? 1.0e7 : test_name == "stride_writes" ? 2.0e6 : 5.0e5;
     else
       limit = limit * 1000.0;
     fork
@@ -1972,17 +1974,23 @@ module pollucite_hbb_tb;
       "workload": test_workload();
       "idle": test_idle();
       "short_reads": test_short_reads();
-      "stride_writes": test_stride_writes();
+      "stride_writes": begin
+        test_write_spacing();
+        test_stride_writes();
+      end
       "reset_hb": test_reset_hb();
       "reset_dfi": test_reset_dfi();
       "reset_ring": test_reset_ring();
-      "rate": test_rate();
-      "slow_boot": test_slow_boot();
+      "rate": begin
+        test_rate();
+        test_rate_return();
+      end
+      "slow_boot": begin
+        test_slow_boot();
+        test_boot_rate(1'b0);
+        test_boot_rate(1'b1);
+      end
       "coherence": test_coherence();
-      "write_spacing": test_write_spacing();
-      "rate_return": test_rate_return();
-      "boot_update": test_boot_rate(1'b0);
-      "boot_ring_reset": test_boot_rate(1'b1);
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
