@@ -170,8 +170,17 @@ standard cells without taps, fill or macros.
      - not routed
      - not run
      - not counted
+   * - r17_release
+     - c573165
+     - ``make gds`` from a clean clone of c573165 (trim stage mended in the clone as 8651243, 6c6c5e9 and bd1837b), sign-off at b653f3f: SIGNOFF FAIL, 26 passed, output setup (dfi_frequency[0]) and scan_ck port skew on pending rows. Own checks: clock-tree and the 6.0 ns row of mux-phase-gates fail, every other passes
+     - +0.053 (outputs -0.124) / +0.598
+     - -0.124 (outputs) / 0
+     - +0.027
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - 31,201 (sign-off size), 588,820
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`, `r16_tree.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`, `r16_tree.rst`, `r17_release.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes. Run r16_tree was not routed, and its figures are
 placed timing.
