@@ -188,6 +188,10 @@ read-return FIFO write-pointer synchronizers on the hb_ck tree, clocked at 2.914
 against a mean of 4.227 ns. Neither has been repaired; both stand on rows in
 signoff/pending. The mutant survivors of this draw have not been argued or killed yet.
 
+A second whole run at 0d1ef46 (``-j 14``, its own out folder), with the two rows in
+signoff/pending and the lock folder beside the clone, reads SIGNOFF OPEN: 28 passed, slack
+and clocks open on those rows, lock passed and record within 2% of runs/signoff.csv.
+
 What was not done
 -----------------
 
@@ -195,5 +199,3 @@ What was not done
 * ``make signoff`` was not run as one command, since design.json, which synthesis hashes,
   changed after the layout was built; the sign-off run and each own check ran on their
   own on the same database.
-* The pending rows were not tried in a whole run, which with them should read SIGNOFF
-  OPEN.
