@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/corner_modes.tcl
-read_db $flow_dir/6_size.odb
+read_db $flow_dir/6_ports.odb
 
 # A net named like an instance reads in SPEF as a pin of that instance, and its
 # parasitics are lost (STA-1652), so any such net gets a suffix.

@@ -4,7 +4,7 @@ ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW_SCRIPTS) flow/scan_free.sdc $(SDC_FILES)
 
-.PHONY: cts route eco trim size gds signoff clock-tree clock-tree-case
+.PHONY: cts route eco trim size ports gds signoff clock-tree clock-tree-case
 
 # clock tree and post-tree repair
 # The tree stage repairs fast mode; shift and slow mode then get their own hold repair,
@@ -125,6 +125,26 @@ $(FLOW_DIR)/6_size.odb: $(FLOW_DIR)/size.hash
 
 size: $(FLOW_DIR)/6_size.odb
 
+# Port timing ECO on the sized route: repeaters off output paths and the PHY clock trunks
+# ended at the core clock mux (fast mode), and scan_ck delayed into the hb_ck tree (shift
+# mode), each session with its own hold repair; slow mode then repairs hold, and the
+# changed nets are routed again, with up to four diode rounds (flow/eco_ports.tcl).
+$(FLOW_DIR)/ports.hash: $(FLOW_DIR)/6_size.odb $(ROUTE_INPUTS) flow/corner_modes.tcl flow/eco_ports.tcl flow/eco.tcl \
+  flow/eco_route.tcl flow/fill.tcl flow/extract.tcl FORCE
+	$(input_hash)
+
+$(FLOW_DIR)/6_ports.odb: $(FLOW_DIR)/ports.hash
+	rm -f $(FLOW_DIR)/6_5_*.odb.nets $(FLOW_DIR)/6_5_*.odb.access $(FLOW_DIR)/6_5_*.odb.retry $(FLOW_DIR)/6_ports_partial.odb*
+	MODE=fast INPUT_DB=$(FLOW_DIR)/6_size.odb OUTPUT_DB=$(FLOW_DIR)/6_5_1_fast.odb SPEF=$(FLOW_DIR)/6_size \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_5_1_fast.log flow/eco_ports.tcl
+	MODE=shift INPUT_DB=$(FLOW_DIR)/6_5_1_fast.odb OUTPUT_DB=$(FLOW_DIR)/6_5_2_shift.odb SPEF=$(FLOW_DIR)/6_size \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_5_2_shift.log flow/eco_ports.tcl
+	MODE=slow INPUT_DB=$(FLOW_DIR)/6_5_2_shift.odb OUTPUT_DB=$(FLOW_DIR)/6_5_3_slow.odb SPEF=$(FLOW_DIR)/6_size \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/6_5_3_slow.log flow/eco.tcl
+	$(call ECO_ROUTE,6_5_3_slow,6_ports,4,6_5_4_route)
+
+ports: $(FLOW_DIR)/6_ports.odb
+
 # GDS
 # The technology file's LEF paths count from the DEF's folder, so the DEF is written
 # beside it. A LEF that KLayout does not find leaves vias and cells empty, with warnings
@@ -134,7 +154,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(foreach macro,$(SRAMS),$(KIT_COPY)/$(macro).lef)
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_size.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/corner_modes.tcl flow/final.tcl \
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/6_ports.odb $(GDS_LEFS) $(ROUTE_INPUTS) flow/corner_modes.tcl flow/final.tcl \
   flow/extract.tcl FORCE
 	$(input_hash)
 
