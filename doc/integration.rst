@@ -7,12 +7,13 @@ to the DDR PHY, and the register ring and the scan pins leave on the south edge.
 met5 straps of the block's own grid.
 
 The insertion delays in these notes come from ``make views`` on the final database of run
-r15_release (release 1.2, built by ``make signoff``), and the figures marked r04_signoff
-from the same target on run r04_signoff. The layout passes sign-off (SIGNOFF PASS, see
-the README and runs/r15_release.rst); the core tree's insertion and skew and the mux
-phase on the routed netlist miss the specification's targets (rows in signoff/pending),
-while every port budget, which counts the insertion inside the block, is met. The ring_ck tree carries a delay buffer at its root since r06_closure, and since
-r08_closure its leaves split where a register lies far from its buffer.
+r18_ports, and the figures marked r04_signoff from the same target on run r04_signoff.
+The layout passes sign-off (SIGNOFF PASS, see the README and runs/r18_ports.rst); the
+core tree's insertion and skew and the mux phase on the routed netlist miss the
+specification's targets (rows in signoff/pending), while every port budget, which counts
+the insertion inside the block, is met. The ring_ck tree carries a delay buffer at its
+root since r06_closure, and since r08_closure its leaves split where a register lies far
+from its buffer.
 
 Views
 -----
@@ -133,8 +134,8 @@ below assumes that the parent feeds every strap on met5.
      - 64 on met5
      - the same, from y = 31.84 to 1,745.44 um, so VSS and VDD alternate every 13.60 um
 
-The block's own static drop, fed at these pins, was 0.156% on VDD and 0.176% on
-VSS in run r15_release (sign-off's ir check, with the SRAM power estimates
+The block's own static drop, fed at these pins, was 0.180% on VDD and 0.150% on
+VSS in run r18_ports (sign-off's ir check, with the SRAM power estimates
 below; 0.031% in run r04_signoff with the denser met4 straps of that grid). The parent's
 drop adds to it.
 
@@ -170,7 +171,7 @@ synchronizers on their falling edges, in every mode.
      - south, met2, 523.71
      - every scanned flop (shift)
 
-The insertion delays below are run r15_release figures (release 1.2). They run from the rising edge at
+The insertion delays below are run r18_ports figures. They run from the rising edge at
 the port to the register clock pins, earliest and latest, in ns, with the SDC's driving
 cell at the port, the corner's extracted parasitics (sign-off's extraction rules) and no
 derate.
@@ -188,37 +189,40 @@ derate.
    * - fast
      - core
      - dfi_fast
-     - 2.842 to 4.384
-     - 1.549 to 2.424
-     - 0.998 to 1.550
+     - 2.987 to 4.144
+     - 1.627 to 2.274
+     - 1.053 to 1.459
    * - slow
      - core
      - dfi_slow
-     - 2.859 to 4.405
-     - 1.559 to 2.435
-     - 1.009 to 1.561
+     - 2.977 to 4.135
+     - 1.623 to 2.271
+     - 1.051 to 1.457
    * - fast, slow
      - hb_ck
      - hb_ck
-     - 2.104 to 2.524
-     - 1.141 to 1.384
-     - 0.755 to 0.914
+     - 2.042 to 2.545
+     - 1.106 to 1.392
+     - 0.733 to 0.919
    * - fast, slow
      - ring_ck
      - ring_ck
-     - 3.027 to 3.651
-     - 1.641 to 1.990
-     - 1.066 to 1.293
+     - 3.099 to 3.509
+     - 1.685 to 1.917
+     - 1.098 to 1.244
    * - shift
      - scan_ck
      - scan_ck
-     - 3.087 to 5.045
-     - 1.686 to 2.811
-     - 1.099 to 1.810
+     - 3.552 to 5.310
+     - 1.921 to 2.887
+     - 1.253 to 1.846
 
-The latest core sinks are prefetch tag registers far from the mux (u_pb.u_tags.line_tag[2][190]),
-and the earliest u_dram_ctl.drain_complete; the mux flops sit behind a clock buffer at
-the far end of each PHY-clock trunk.
+The latest core sinks are prefetch tag registers far from the mux (u_pb.u_tags.line_tag[2][43]),
+and the earliest u_dram_ctl.refresh_timer[8]. Each PHY clock's trunk ends at the mux,
+and the mux's own flops sit behind clock buffers there: from dfi_fast 1.269 to 2.011 ns
+at ss, the latest being the boot-rate flop 850 um west of the mux. In shift mode a delay
+cell between scan_ck and the hb_ck mux brings the hb_ck tree's port registers closer to
+the other trees'.
 
 Port budgets
 ------------
@@ -315,11 +319,11 @@ is given two core cycles for this reason (Pollucite-HBB specification, section U
 pipeline).
 
 The macro views carry no power either. The power and IR drop figures take 6 mW for each
-512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r15_release
-the sign-off run gives 109.2 mW on the workload (fast mode, tt) with these estimates in
+512x32 macro and 4 mW for the 256x32 macro, which are estimates. In run r18_ports
+the sign-off run gives 109.5 mW on the workload (fast mode, tt) with these estimates in
 it (in run r04_signoff they made 41.9 mW of 107.0 mW; their share was not read again for
 this run), and the project's idle check
-gives 3.335 mW idle against 67.190 mW of sustained read (5.0%) for the standard cells
+gives 3.777 mW idle against 67.578 mW of sustained read (5.6%) for the standard cells
 alone, at tt.
 
 What is not timed

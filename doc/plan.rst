@@ -702,6 +702,8 @@ The trim stage then takes four more steps on the same parasitics, before the shi
 
 A sizing stage follows the trim stage and reads the trimmed route's own parasitics. The trim stage sizes on the ECO's parasitics, and after its route run r13_release's sign-off read u_pb.u_stream.stream_index[3] 0.016 ns short of setup at ss. The sizing stage takes the trim stage's second step again, with 0.05 ns of margin: the margin covers only the route of the resized cells' nets, which is all that changes after it. The resized cells are legalized with every other cell locked, their nets are routed again with up to four diode rounds, and the GDS is written from its database. In run r14_release it sized four cells, one of them a nor2_2 to nor2_4 on stream_index[3] (-0.016 to +0.070 ns), and sign-off read +0.024 ns as the worst fast-mode setup at ss. The sizing stage also takes the slew of every net back under 0.97 ns at ss. Once each corner was timed on its own, the ECO's repair_design brought slews up to the 1.0 ns limit rather than under it (2,268 pins between 0.9 and 1.0 ns at ss), and the later routes pushed 17 of them to 1.00 to 1.03 ns, which sign-off failed. The driver of each net with a pin over 0.97 ns on the trimmed route takes the next larger size of its family while hold through it stays at 0.07 ns or more at tt and ff. Every net of a resized cell is routed again, and in a trial a rerouted scan link went from under 0.97 ns to 1.03 ns, so each such net that already reads over 0.90 ns has its own driver sized up in turn. A resized register's clock leaf net is routed again with the rest. The trim stage's own slew limit of 0.9 ns, set after the constraints are read, no longer takes effect with a mode for each corner, and the ECO still repairs to the limit itself; both are left as they are.
 
+A port timing stage follows the sizing stage and writes the database for the GDS. It mends three things that the earlier stages do not see, each on the routed database with the sized route's parasitics. First, on every output path with under 0.15 ns of setup at ss, a buffer that drives a single load within 50 um, from an input net as short, is taken off the path, and the stage fails unless the port gains at least 0.02 ns with its hold still met. In run r17_release u_dram_ctl.frequency_slow reached dfi_frequency[0] through a buf_12 and a buf_16 whose only load was the output buffer 5 um away, and the port read -0.124 ns; without the buf_16 it read +0.251 ns in run r18_ports. Second, every load of a PHY clock's trunk more than 200 um from the mux's NAND input, antenna diodes included, moves to a clkbuf_8 beside the NAND, so that the port buffer drives the wire to the mux only. In run r17_release the dfi_fast trunk ran 850 um on past the mux to the boot-rate flop, its port buffer rose 0.14 ns slower than it fell into 0.49 pF, and the core clock's high phase on the routed netlist read 5.916 ns at ss; with the trunk ended at the mux it read 5.983 ns. Third, in shift mode scan_ck reaches every tree through its mux, and the hb_ck tree, the shortest, clocked its port registers about 1.3 ns ahead of the mean of all port registers. A delay cell between the hb_ck mux's scan feed and its NAND, which only shift mode uses, moves that tree later without touching the functional modes, and the stage keeps the clkdlybuf4 cell that leaves the least spread about the mean (clkdlybuf4s50_2 in run r18_ports, 1.313 to 0.804 ns at sign-off). The fast and shift sessions each repair hold in their own mode, slow mode then repairs hold, and the changed nets are routed with up to four diode rounds.
+
 The HyperBus pins sit in the centre band of the west edge and the DFI pins in the centre band of the east edge, between the macro rows. The ring and scan pins are on the west part of the south edge. Signals route on met1 to met4.
 
 Power

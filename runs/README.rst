@@ -179,8 +179,17 @@ standard cells without taps, fill or macros.
      - 0 (global); 0 router violations
      - clean; LVS clean
      - 31,201 (sign-off size), 588,820
+   * - r18_ports
+     - c573165
+     - ``make gds`` at 4a7ec80 on run r17_release's stages (make reran the new port timing stage, the final extraction and the GDS), sign-off at bb5b6d7: SIGNOFF PASS, 29 passed. Own checks: clock-tree and the 6.0 ns row of mux-phase-gates fail, every other passes
+     - +0.052 (outputs +0.251) / +0.598
+     - 0 / 0
+     - +0.026
+     - 0 (global); 0 router violations
+     - clean; LVS clean
+     - 31,201 (sign-off size), 588,822
 
-Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`, `r16_tree.rst`, `r17_release.rst`. From r04 on,
+Records: `r01_place.rst`, `r02_place.rst`, `r03_cts.rst`, `r04_signoff.rst`, `r05_closure.rst`, `r06_closure.rst`, `r07_closure.rst`, `r08_closure.rst`, `r09_closure.rst`, `r10_closure.rst`, `r11_closure.rst`, `r12_closure.rst`, `r13_release.rst`, `r14_release.rst`, `r15_release.rst`, `r16_tree.rst`, `r17_release.rst`, `r18_ports.rst`. From r04 on,
 timing is sign-off's, on the extracted layout with 5% derates, and cells are counted
 without taps, fill and antenna diodes. Run r16_tree was not routed, and its figures are
 placed timing.
