@@ -187,11 +187,17 @@ row stays open on its row in signoff/pending, as does the core tree.
 What was not done
 -----------------
 
-* ``make signoff`` was not run as one command. The sign-off run and each own check ran
-  on their own on the same final database (copies outside the build folder for the own
-  checks).
+* ``make signoff`` did not start from a clean checkout. It ran at 340e3e4 in the build
+  folder that holds this run's stages, so it rebuilt nothing and ran the whole sign-off
+  (SIGNOFF PASS, 30 passed, the record compared with runs/signoff.csv and passed) and
+  every own check, with the results in the table above, in 79 minutes; it exits with a
+  failure on the two open own checks. The figures above come from the separate sign-off
+  run at bb5b6d7 and from the own checks run one by one on copies of the final database,
+  which read the same.
 * The stage's choices rest on the flow's parasitics, with changed nets read as wires of
   no length until the route; sign-off's extraction gives different absolute arrivals
   (the hb chain's first register at 2.914 ns in sign-off against 3.067 ns in the stage).
-* The four control mutants that survive the sign-off draw are not yet argued or killed in
+* The six mutants that survive the sign-off draws (u_dfi.rdvalid_p0_q in datapath_busy
+  and boot_fast_count[0] in the whole-design draw; dispatch_busy, precharge_wait,
+  reported_rate_slow and tail_count in the control draw) are not yet argued or killed in
   the testbench.
